@@ -1,0 +1,24 @@
+module clock_mux (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // kit cells, so that the generated clock has a fixed pin (u_mux/Y)
+  INVx2_ASAP7_75t_L u_select_inv (
+    .A(select),
+    .Y(select_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(clk_a),
+    .A2(select_n),
+    .B1(clk_b),
+    .B2(select),
+    .Y(clk_out)
+  );
+
+endmodule
