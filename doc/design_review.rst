@@ -1,0 +1,152 @@
+===============
+Design review
+===============
+
+The plan was reviewed before design work by working concrete cases through
+it and recomputing its budgets. Each row below is a fault shown by a failing
+case, and the specification carries the fix. Cases C1 to C3 come from a
+second review of the plan. The last column names the test or run that must
+show the fix. None of these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Latency was counted for row 0 alone. Group 0 of rows 4 to 7 travels
+       in word 1, which reached the pins at edges 83 to 86 and broke the
+       84-cycle bound in two of the four word phases.
+     - serious
+     - The write register is removed, rotation and overlap-add share one
+       stage and the gearbox writes its buffer straight from the scaler.
+       Word 1 is on the pins at 80 to 83. The bound is checked on every
+       sample of the first entry in the worst phase.
+     - workload run, ``latency_cycles`` over all four start phases, goal
+       ``bench_latency_cycles``
+   * - R2
+     - Scale and offsets switched at the top at a block boundary, but a new
+       offset reached the delay line with row 61 of the previous block, so
+       its last 32 samples differed from the model.
+     - serious
+     - The partition takes the settings with ``row_first`` and carries them
+       with row 0.
+     - random-settings run, every block bit-exact with one setting
+   * - R3
+     - With every tree at its insertion limit, the read register and channel
+       input register were 245 ps apart and the staging and word registers
+       119 ps apart, over the 100 ps skew limit, with a hold fix on 992 bits.
+     - serious
+     - The insertion delays are upper limits. Every tree lands near 320 to
+       330 ps, and clk_dac is never later than the staging register.
+     - own skew and insertion script on both routed levels, flat, SS and FF
+   * - R4
+     - Partition counters released by ``tx_rst`` started D cycles after the
+       top counter, so every clk_dac rose at top phase 2.
+     - minor
+     - Each partition loads (4-D) mod 4 = 2 while ``word_sync`` is high,
+       with D = 2.
+     - divider-phase simulation after power-up and every resync write
+   * - R5
+     - A tx reset stopped clk_cfg and clk_dac. A cfg reset during it could
+       not clear the AXI ready flops, so the bridge completed a handshake
+       with a slave in reset and hung. The word register was never reset,
+       and the DAC took a stale word at the first forwarded edge.
+     - serious
+     - Each reset alone keeps every clock running, and clocks stop only
+       under both. AXI ready and valid are gated by the synchronized cfg
+       reset. The forwarded clock starts after the word register holds an
+       idle word.
+     - reset runs (each alone in mid-traffic with an AXI write open, both
+       together, an access in the first cycle after each), first word at the
+       DAC after a hold
+   * - R6
+     - An early ``in_start`` with the write set chosen per block overwrote the
+       set still being read, for 24 cycles of reads and writes on the same
+       single-port banks.
+     - serious
+     - The set toggles only on a block's 64th entry. An early start restarts
+       the same set at address 0 and sets EARLY_START. Entries past the 64th
+       are dropped and flagged.
+     - framing run (early, late and missing starts), bench assertion that no
+       bank is read and written in one cycle
+   * - R7
+     - A 4-bit offset field at a depth of 8 let software select tap 12 of an
+       8-sample history, unknown in the RTL and another sample in the
+       netlist.
+     - serious
+     - Offsets run from 0 to ``DELAY_DEPTH``-1, set in one package for both
+       levels. The register file clamps and reads back the clamped value,
+       and the partition saturates.
+     - random-settings run with values above the range, read-back and output
+       checked
+   * - R8
+     - After scan shift the divider counters kept scanned values, and two
+       word clocks ran 1.78 ns apart until a reset.
+     - minor
+     - Both resets are required after shift, as at power-up.
+     - divider-phase simulation of shift, both resets and functional mode
+   * - R9
+     - The partition outline came from the synthesized area before the scan
+       swap and the tree. 4,760 um2 in 7,589 um2 is 62.7%, over the 56%
+       utilization.
+     - serious
+     - The outline is sized from the synthesized area plus the scan swap
+       plus 10% for tree and repair, and 56% holds on the final placed
+       partition.
+     - CI floorplan check, utilization of every partition run
+   * - R10
+     - Solid M7 reservation bands over the partitions kept via stacks off
+       them, so each M6 strap was fed from one end over 70 um, about 4.1%
+       drop on VDD against the top's 2.5%.
+     - serious
+     - The reserved third is spread over the whole width as narrow bands
+       between via columns.
+     - static IR of the top in sign-off, own check of the M7 blockage share
+   * - R11
+     - The SRAM clock advance of 60 ps shrinks to about 30 ps at FF, so a
+       write register beside the SRAMs met the 50 ps hold by 1 ps before OCV
+       and missed it after.
+     - minor
+     - No write register. The write data gets its hold from the wire, and
+       the addresses and controls get budgeted delay cells.
+     - hold at FF in the top's sign-off timing, flat timing run
+   * - R12
+     - The 60/40 split of the top-to-partition path counted from the early
+       partition pin clock, leaving about 273 ps for a 420 um route that
+       needs about 386 ps.
+     - minor
+     - The read registers stand beside the partition they feed, and the
+       split counts from the partition's mean clock arrival.
+     - flat timing at SS with the partitions' netlists and parasitics
+   * - C1
+     - Idle words inserted after the skew delay lines let a gap split a block
+       differently on each sub-lane. With offset 5 on sub-lane 1, five
+       samples stayed behind until the next block.
+     - serious
+     - The offset is applied at word formation, from the history of the
+       previous undelayed word, and changes only at a block's first word.
+     - directed run with a gap and offset 5 on sub-lane 1, and offset changes
+       on back-to-back blocks
+   * - C2
+     - The asynchronous assertion of a reset reached synchronous-reset flops
+       and the dividers without synchronization, so they could see it at
+       different edges.
+     - serious
+     - One ordinary flop follows each reset synchronizer, and every
+       synchronous reset uses it. The AXI outputs are gated by both the
+       synchronizer and that flop.
+     - reset runs, sign-off crossing check, timed reset assertion in the
+       constraints
+   * - C3
+     - A resync corrected a partition's divider, but its words stayed one
+       word behind the other channels.
+     - serious
+     - A partition whose counter is changed by the load flushes its gearbox
+       and sends idle words until the next block.
+     - directed resync run with one partition forced out of phase,
+       divider-phase simulation

@@ -1,0 +1,985 @@
+=====================================
+Transmit DAC serializer specification
+=====================================
+
+The transmit DAC serializer takes IFFT blocks from the pulse shaper of a 200G
+coherent DSP and drives four DAC macros, one for each polarization channel
+(XI, XQ, YI, YQ). Blocks arrive in tile order and are turned to time order in
+a ping-pong corner-turn of sixteen SRAMs. Each channel then passes through its
+own hardened partition, which restores sample order, overlap-adds, scales to
+8-bit codes, delays each of the four DAC sub-lanes by a programmable offset
+and packs the samples into 124-sample words on a /4 word clock. The design is
+built in ASAP7 with a core clock of 1,125 MHz (888.889 ps), and every
+functional clock is derived from that one clock.
+
+A block is 2,048 samples a channel and arrives in 64 cycles. Of these, 1,984
+samples are new output (the last 64 overlap the next block), so each DAC gets
+1,984 samples every 64 core cycles, which is 34.875 GS/s, or 31 GBd at 1.125
+samples a symbol.
+
+The ports and registers, with every rule needed to verify against them, are
+specified in the interface specification. The hand-off
+for chip integration is described in the integration notes.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - routing layers
+   * - top
+     - ``dac_serializer``
+     - one
+     - 19,000 and 16 SRAMs
+     - M1 to M7, one third of M7 reserved
+   * - partition
+     - ``dac_channel``
+     - ``u_channel0`` to ``u_channel3`` (XI, XQ, YI, YQ)
+     - 25,000 each
+     - M1 to M5
+
+The partition is hardened once and placed four times. It takes no parameter
+override, so it has one set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - top
+     - ``input_port``
+     - shaper input register, entry count, framing checks
+   * - top
+     - ``write_rotator``
+     - rotates the eight row lanes by the group index into the SRAM data pins
+   * - top
+     - ``corner_turn``
+     - write and read sequencing, set select, read registers, 16 ``sram_bank``
+   * - top
+     - ``axi_regfile``
+     - AXI4-Lite slave and registers on clk_cfg
+   * - top
+     - ``config_shadow``
+     - clk_tx copies of the scale and offsets of each channel
+   * - top
+     - ``clock_generator``
+     - phase counter, /2 divider, root clock mux, reset synchronizers
+   * - partition
+     - ``read_rotator``
+     - rotates the eight bank groups back to time order
+   * - partition
+     - ``overlap_add``
+     - adds the 64-sample tail of the previous block to rows 0 and 1
+   * - partition
+     - ``sample_scaler``
+     - power-of-two scaling, rounding and clipping to 8-bit codes
+   * - partition
+     - ``gearbox``
+     - packs rows into 31-sample sub-lane words and applies the skew offsets
+   * - partition
+     - ``word_clock``
+     - /4 divider, forwarded-clock divider, scan bypass
+   * - partition
+     - ``word_register``
+     - 992 flops on clk_dac at the east edge
+
+SRAMs, clock muxes and synchronizers are instantiated only through the
+wrappers ``sram_bank``, ``clock_mux`` and ``reset_sync``. No clock gate is
+used, because the tree builder balances gated branches poorly and the skew
+budget below has little room. ``DELAY_DEPTH`` is the sizing parameter of the
+skew offsets (8 planned, 4 to 16 allowed). It is set once after the first
+synthesis to bring the partition nearest 25,000 cells, in the package
+``dac_pkg`` that both levels compile, so the register file knows it too.
+
+Data organization
+=================
+
+A block is seen as 64 rows of 32 samples, so row r holds samples 32r to
+32r+31. Group g of a row is its samples 4g to 4g+3. Input cycle t of a block
+(entry t, t = 0 to 63) carries group g = t mod 8 of the eight rows 8b to
+8b+7, with b = t div 8. Lane i of the input bus is row 8b+i. The bit
+positions are given in the interface specification (Shaper input).
+
+Write
+   Entry t writes lane i to bank (i+g) mod 8 of the write set at address t.
+   One entry therefore touches every bank of the set once. A bank
+   word is one group of one row for all four channels.
+
+Read
+   Row R = 8b+i is read in one cycle, bank k at address 8b + ((k-i) mod 8),
+   which holds group (k-i) mod 8 of that row. One row read also touches
+   every bank once. Channel c receives bits 64c to 64c+63 of every bank on
+   ``row_data`` with ``row_rotate`` = i.
+
+Rotation
+   Group g of the row is in bank (i+g) mod 8, so the partition rotates by i.
+   Afterwards sub-lane p (p = 0 to 3) holds samples 4m+p (m = 0 to 7) of the
+   row, eight a cycle.
+
+Overlap
+   Rows 62 and 63 of a block are the 64-sample tail. They are held in flops
+   and added to rows 0 and 1 of the next block, and are not sent themselves.
+   Rows 0 to 61 (1,984 samples, 496 a sub-lane) leave the partition.
+
+Corner-turn sets
+----------------
+
+The corner-turn has two sets (A and B) of eight banks. Each set holds one
+whole block of all four channels. The ping-pong is fixed, so a block is read
+only after its 64th entry is written. The write set toggles only when a block's
+64th entry is taken, and the read of that set starts in a fixed cycle after
+that entry whether or not another block follows. A framing error does not
+toggle the set. The framing rules themselves are in the interface
+specification (Framing).
+
+No set is read and written in one cycle. Let L be the input-register edge
+of the 64th entry of a block written to set S. That entry is written at edge
+L+1. The read sequencer registers row r at L+1+r, so S is read at edges L+2
+to L+65, one row an edge, rows 62 and 63 included. At edge L the write set
+becomes the other set S', and S can become the write set again only when a
+block in S' is complete. That needs 64 entries, the first taken at edge L+1
+at the earliest, so the 64th is taken at L+64 or later and the first entry
+for S at L+65 or later. It is written at L+66 or later, after the last read
+of S at L+65. The argument covers every input sequence:
+
+* Back-to-back blocks meet the bound exactly, with one edge between the last
+  read of S (L+65) and its next write (L+66).
+* A gap between or inside blocks only delays the entries that lead to the
+  next toggle.
+* An early ``in_start`` restarts writing at address 0 of the current write
+  set, which is not the set being read, and does not toggle.
+* A dropped entry writes nothing.
+* A tx reset stops the read and returns the write state to set A with no
+  block open, so the argument starts afresh.
+
+Reads of two blocks do not overlap either, because S completes at L, at least
+64 edges after S' completed, and the read of S' ends one edge before the read
+of S starts. The top-level testbench asserts in every cycle that no bank is
+read and written.
+
+Partition datapath
+==================
+
+Overlap-add and scaling
+-----------------------
+
+The partition sums rows 0 and 1 with the stored tail in 17 bits, without
+loss. It then shifts right by the block's scale with round half up, clips to
+8 bits and forms the codes. The exact arithmetic, the tail after reset and
+the idle code are in the interface specification (Sample formats).
+
+The partition takes ``cfg_scale`` and ``cfg_offset`` in the cycle of
+``row_first`` and carries them with row 0, so every row of a block uses one
+setting. The scale applies at the scale stage to the rows of that block. The
+offsets apply from the first word of that block.
+
+Gearbox
+-------
+
+Each sub-lane has its own buffer, and the four work in lock step. A row
+writes 8 samples a sub-lane into the buffer at edge 71+r (see Pipeline and
+latency). At every edge where the word phase becomes 3, one word is staged.
+The take rule is:
+
+* If the buffer held at least 31 samples before that edge and the partition
+  is not flushing, the oldest 31 samples leave as the undelayed word.
+* Otherwise the undelayed word is idle (31 zero codes).
+
+The balance is exact. A block gives 62 rows of 8 samples a sub-lane, which is
+496 samples, or 16 words of 31, and 16 words at one word every four core
+cycles take the 64 cycles in which the block arrives. A stream of
+back-to-back blocks therefore leaves with no idle word, and the buffer
+returns to the same state at each block.
+
+The words of a block do not underrun once its first word has left. Let e0 be
+the edge at which word 0 of a block is staged, counted from the cycle of its
+first entry. Word 0 needs rows 0 to 3, the last of which is written at edge
+74, so e0 is the first edge at or after 75 where the phase becomes 3 (75,
+76, 77 or 78). While rows still arrive, the buffer holds
+8(e0+4k-71) - 31k = 8e0 - 568 + k samples just before word k is staged,
+which is at least 32 for every e0 of 75 or more. After the last row (edge
+132) it holds 496 - 31k, at least 31 for every k up to 15. The last word of a
+block leaves at e0+60, at most edge 138, and the next block cannot stage its
+first word before edge 139, so every block is timed as if it were alone. Idle
+words appear only between blocks.
+
+The capacity follows from the worst word phase. The row written at the
+staging edge must fit beside the 31 samples still being taken, so the buffer
+must hold the count before a staging edge plus 8. That count grows by one
+sample a word and is largest at the last staging edge that also writes a
+row. In the worst phase (e0 = 78) this is word 13 at edge 130, with 69
+samples held and row 59 written, so 77 samples a sub-lane. The other phases
+need 54, 62 and 69. Where two blocks overlap in the buffer (last word of one,
+first rows of the next) it holds at most 31 + 24 + 8 = 63. The buffer
+therefore holds 77 samples a sub-lane (2,464 flops in all), and the
+partition testbench asserts that it never overflows.
+
+Skew delay at word formation
+----------------------------
+
+The skew offset of sub-lane p delays that sub-lane by o sub-lane samples,
+where one sub-lane sample is four DAC sample periods (114.7 ps). The offset
+is applied when the word is staged, not ahead of the gearbox, so that an
+idle word cannot split a block differently on the four sub-lanes (case C1
+of the design review).
+
+Each sub-lane keeps the last ``DELAY_DEPTH``-1 samples of its previous
+undelayed word, idle words included as zeros. The staged word for offset o
+is made of the last o samples of the previous undelayed word, in order,
+followed by samples 0 to 30-o of the current undelayed word. The active
+offset of a sub-lane changes only when the undelayed word is the first word
+of a block (row 0, sample 0), and it then takes the offset captured with
+that block's ``row_first``. With a constant offset every sample of a
+sub-lane leaves once, in order, o positions late.
+
+An offset change at a block boundary moves the stream by the difference. The
+last o_old samples of the previous undelayed word were due in the next word,
+but that word carries its last o_new samples:
+
+* If o_new is smaller, o_old - o_new samples at the end of the previous word
+  are dropped.
+* If o_new is larger, o_new - o_old samples at the end of the previous word
+  are sent twice.
+* If at least one idle word lies between the blocks, the previous undelayed
+  word is idle, so only the number of zero codes between the blocks changes
+  and no sample of either block is dropped or repeated.
+
+Offsets run from 0 to ``DELAY_DEPTH``-1 (the clamping rules are in the
+interface specification, Registers).
+
+Pipeline and latency
+====================
+
+The specification's bound is 84 core cycles from a block's first input entry
+to the DAC pins, with all offsets at zero. Every sample of that entry counts.
+The entry holds group 0 of rows 0 to 7. Groups 0 of rows 0 to 3 fall in word
+0 of the block and groups 0 of rows 4 to 7 in word 1, so the bound is set by
+word 1 in the worst word phase.
+
+Cycle 0 is the cycle in which the entry is on the input pins, and edge n ends
+cycle n-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - edge for row r
+   * - input register (data, valid, start, entry address and set)
+     - top
+     - 1
+   * - rotation into the SRAM data pins, SRAM write
+     - top
+     - 2 (entry 63 at 65)
+   * - read sequencer registers (addresses, ``row_valid``, ``row_first``, ``row_rotate``)
+     - top
+     - 65+r
+   * - SRAM read
+     - top
+     - 66+r
+   * - read register beside the partition
+     - top
+     - 67+r
+   * - channel input register
+     - partition
+     - 68+r
+   * - read rotation and overlap-add register (rows 62 and 63 go to the tail)
+     - partition
+     - 69+r
+   * - scale, round and clip register
+     - partition
+     - 70+r
+   * - gearbox buffer write
+     - partition
+     - 71+r
+   * - word staging (clk_tx), skew offsets applied
+     - partition
+     - an edge where the word phase becomes 3
+   * - word register (clk_dac), DAC pins
+     - partition
+     - staging + 1
+
+Word 1 holds sub-lane samples 31 to 61 and ends in row 7, which is written at
+edge 78. It is staged four edges after word 0, at e0+4, when the buffer holds
+8(e0-67) - 31 samples, at least 33. The phase of the top in cycle 0 decides
+e0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase in cycle 0
+     - word 0 staged (e0)
+     - word 1 staged
+     - word 1 on the DAC pins
+   * - 0
+     - 75
+     - 79
+     - 80
+   * - 3
+     - 76
+     - 80
+     - 81
+   * - 2
+     - 77
+     - 81
+     - 82
+   * - 1
+     - 78
+     - 82
+     - 83
+
+The worst case is 83 against the bound of 84, a margin of one cycle. A stage
+added for timing must be paid for elsewhere in this table. The testbench
+reports the worst case as ``latency_cycles`` and checks it as the goal
+``bench_latency_cycles``.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined at
+     - period (ps)
+     - reaches
+   * - ``clk_tx``
+     - port ``clk_tx``, top west edge
+     - 888.889
+     - top flops, SRAMs, partition port ``clk_tx``
+   * - ``clk_cfg``
+     - /2 divider mux output in ``clock_generator``
+     - 1,777.778
+     - ``axi_regfile``
+   * - ``clk_cfg_out``
+     - port ``cfg_clk``
+     - 1,777.778
+     - management bridge
+   * - ``clk_dac``
+     - /4 divider mux output in each partition
+     - 3,555.556
+     - word register
+   * - ``clk_dac_out``
+     - partition port ``dac_clk``
+     - 3,555.556
+     - DAC retimer through the top
+   * - ``clk_dac0`` to ``clk_dac3``
+     - top ports ``dac0_clk`` to ``dac3_clk``
+     - 3,555.556
+     - DAC retimers
+   * - ``scan_clk``
+     - port ``scan_clk``, shift mode only
+     - 10,000
+     - every flop, through the bypass muxes
+
+Phase counter and dividers
+--------------------------
+
+The top keeps a 2-bit phase counter on clk_tx that counts 0, 1, 2, 3. Every
+divider is one flop whose D input is the level wanted in the next cycle,
+followed by a ``clock_mux`` that passes the core clock instead while
+``test_mode`` is high. The core clock of the top is itself a ``clock_mux`` of
+clk_tx and scan_clk on ``test_mode``, and it clocks every top flop, the SRAMs
+and the partitions' ``clk_tx`` ports. The level of each clock in a cycle
+follows from the phase of that cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - 0
+     - 1
+     - 2
+     - 3
+   * - clk_cfg
+     - high
+     - low
+     - high
+     - low
+   * - clk_dac
+     - high
+     - high
+     - low
+     - low
+   * - forwarded word clock
+     - high
+     - low
+     - low
+     - high
+
+clk_cfg and clk_dac therefore rise at the edge where the phase becomes 0, and
+clk_cfg also where it becomes 2. The forwarded word clock rises where the
+phase becomes 3, one core cycle ahead of clk_dac. In the constraints, time 0
+is an edge where the phase becomes 0, and the generated clocks use the clk_tx
+edges {1 3 5} (clk_cfg), {1 5 9} (clk_dac) and {7 11 15} (forwarded word
+clocks). clk_cfg_out has the waveform of clk_cfg. Every level lasts a whole
+number of core cycles, also while a divider is forced or reloaded, so no
+clock pulse is ever shorter than 888.889 ps.
+
+Word sync
+---------
+
+Each partition has its own counter ``word_phase``, which drives its two
+dividers. Its next value is 2 when ``word_sync_q`` (the partition's input
+register of ``word_sync``) is high, and ``word_phase`` + 1 otherwise. The top
+raises ``word_sync`` only in cycles with phase 0. The partition registers it
+at the edge where the top phase becomes 1 and loads the counter at the edge
+where the top phase becomes 2, so the pipeline is D = 2 edges deep and the
+load value is (4-D) mod 4 = 2. After a load every partition counter equals
+the top counter.
+
+Hold and start
+--------------
+
+While both resets are asserted (each seen through its clk_tx synchronizer and
+register), the top holds the phase at 2, forces the clk_cfg divider low and
+drives ``word_sync`` high in every cycle. A partition that sees
+``word_sync_q`` high in two consecutive cycles forces its forwarded-clock
+divider low and clears its flag ``forward_enable``. Its counter is loaded
+with 2 every cycle, so clk_dac is low. Every clock but clk_tx then stops low.
+
+When the hold ends, the top keeps ``word_sync`` high up to and including the
+first cycle with phase 0, and then low. The partition counters are loaded
+with 2 up to the first cycle with top phase 2 and count in step with the top
+from then on. ``forward_enable`` is set again when clk_dac first rises, and
+the forwarded word clock gives its first rising edge at the next edge where
+the phase becomes 3, three core cycles after the first word-register edge. By
+then the word register holds an idle word (the tx reset has cleared the
+staging register), so the DAC does not sample an unknown word. A single-cycle ``word_sync`` never clears ``forward_enable``. The loads
+at the end of a hold also meet the flush rule below, which discards nothing
+because the tx reset has already emptied the datapath.
+
+Resync and flush
+----------------
+
+A write of 1 to CONTROL.RESYNC makes the top raise ``word_sync`` for one
+cycle with phase 0, a few cycles after the write. A partition whose
+counter is already in phase loads the value it would have reached anyway, so
+a resync in normal operation changes nothing at any port. The /2 divider
+follows the top counter in every cycle and needs no reload.
+
+A partition whose counter is changed by the load also flushes (case C3 of
+the design review). Its gearbox is emptied, rows are discarded until the next
+``row_first``, and idle words are sent meanwhile. The next block then leaves
+word-aligned with the other channels. Without the flush, the corrected
+partition would keep its words one word behind the others. The visible
+outcome is listed in the interface specification (Requests that meet).
+
+Resets and modes
+================
+
+Two reset ports, ``tx_rst_n`` and ``cfg_rst_n``, are asserted asynchronously
+and active low. Each enters through a ``reset_sync`` in the domain it resets
+and then through one ordinary flop (case C2 of the design review), and every
+synchronous reset uses that registered output. ``cfg_rst_n`` has a second
+``reset_sync`` and flop on clk_tx, so the clock generator sees both resets in
+one domain. These three synchronizers are the only ones in the design.
+Every other crossing is between harmonics of one clock with a fixed phase,
+which needs no synchronizer ("Multi-Clock Circuits: Metastability and
+Synchronization", section 12), while an asynchronous reset must be released
+through one (same document, section 40). Every other flop has a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset.
+
+The AXI ready and valid outputs are low while either the cfg synchronizer
+output or the registered cfg reset is active, through a gate after their
+output flops, so they are low even before a clock edge. What each reset does
+alone and together, and when each port first accepts a transfer, is in the
+interface specification (Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - clk_tx, clk_cfg, clk_cfg_out, clk_dac and clk_dac_out (partition),
+       clk_dac0 to clk_dac3 (top)
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan_clk on every flop, dividers bypassed
+
+Constraints
+===========
+
+clk_tx, clk_cfg and clk_dac are harmonics of one PLL clock, so they are
+timed against each other as they are. There is no false path and no clock
+group among them. Every crossing is flop to flop and is timed in one core
+cycle:
+
+* clk_cfg registers to ``config_shadow`` (clk_tx)
+* ``input_port`` status events (clk_tx) to STATUS (clk_cfg)
+* the word staging register (clk_tx) to the word register (clk_dac)
+
+The only timing exceptions are these, each with its reason written beside it
+in the constraints:
+
+* The reset ports reach only their synchronizers. Assertion gets a maximum
+  delay of one core cycle and release needs no hold check, because it is
+  synchronized.
+* The path from ``cfg_rst_n`` through the gate to the AXI ready and valid
+  outputs gets one clk_cfg cycle.
+* At the top, the partition's timing view shows ``dac_data`` as an arc from
+  clk_tx. The word register takes only the clk_tx edge where clk_dac rises,
+  three core cycles before the forwarded edge that samples the word, so that
+  arc gets a multicycle of 3. The partition times the same path against
+  clk_dac and clk_dac_out without an exception, and the divider-phase
+  simulation proves the phase.
+
+Any later multicycle or false path inside one clock needs a proof or a
+testbench assertion as well as a written reason.
+
+Partition inputs from the top get 60% of the core period (533 ps) as input
+delay, counted from the mean clk_tx arrival in the partition. The read
+register stands beside the partition it feeds, so the top path to the pin is
+short, and the partition keeps its input register within the other 40%
+(356 ps). The port budgets of the top are in the interface specification and
+the DAC budget is in the integration notes.
+
+The SRAM model has a typical view only (0.7 V, 25 C), so its delays are
+derated by 10% each way at both corners, and every figure on an SRAM path is
+an estimate.
+
+Floorplan
+=========
+
+Data flows west to east at both levels. All sizes below rest on the planned
+cell counts and are planned figures. The first synthesis replaces them, and
+the run that makes them is then named beside them.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - width (um)
+     - contents
+   * - west strip
+     - 20
+     - pins, input registers, write rotator, ``axi_regfile``, ``clock_generator``
+   * - write channel
+     - 90
+     - rotated lanes to the banks, repeaters
+   * - SRAM column A
+     - 33.25
+     - set A, eight banks stacked, mirrored so that the pins face east
+   * - centre channel
+     - 40
+     - set select, addresses and controls, SRAM pin access
+   * - SRAM column B
+     - 33.25
+     - set B, pins facing west
+   * - read channel
+     - 70
+     - read registers beside each partition, ``config_shadow``, clk_tx
+       branches to the partitions
+   * - partition stack
+     - 75
+     - four partitions, 10 um channels between them
+
+The planned outline is 362 by 545 um. The width is the sum of the regions
+(361.5 um). The height is set by the partition stack, four partitions of
+125.28 um (464 rows of 0.27 um) with three 10 um channels (531.1 um in all)
+and about 7 um at each end. The channels stay within the specification's
+12 um.
+
+Bank k of both sets sits in row k of its column, 46.8 um high, so one rotator
+output drives both banks of a pair and the set select takes both read ports
+side by side. The eight rows span 374.4 um. The SRAMs block M1 to M4 only.
+Column A's write data and column B's read data cross the macros on M6. Each
+bank row carries 256 such wires against the 731 M6 tracks of its 46.8 um
+(0.064 um pitch), which is 35% of the tracks. The read registers stand beside the partition they
+feed, so the long read wire is on the SRAM side of the register.
+
+Write and read paths
+--------------------
+
+There is no write register. The rotator drives the data pins of both banks of
+a pair straight from the input register, and the wire to the banks gives the
+write data its SRAM hold. SRAM clock pins are balanced about 60 ps ahead of
+the read registers, which helps the read path and costs the write side. The
+advance shrinks to about 30 ps at the fast corner, so the addresses and
+controls from the centre channel, which have little wire, get budgeted delay
+cells for the 50 ps SRAM hold. The read path budget at the slow corner is
+planned as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - SRAM clock advance before the read register clock
+     - -60
+   * - SRAM access (typical model, derated 10%)
+     - 240
+   * - wire and repeaters to the read register beside the partition
+     - 420 um at most, about 390
+   * - setup uncertainty
+     - 27
+   * - read register setup
+     - about 30
+   * - total against the 889 ps cycle
+     - about 627, leaving about 260
+
+Partition
+---------
+
+The partition outline is sized so that the final placed partition stands at
+the specification's 56% utilization. Synthesis maps plain flops, so the area
+grows by the scan swap (SDFHx1 at 1.350 by 0.27 um in place of DFFHQNx1 at
+1.080 by 0.27 um, 0.0729 um2 a flop) and by the clock tree and repair
+buffers, taken as 10% of the rest. The flow computes the width from the
+synthesized netlist by the same rule. With the planned counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - 25,000 cells at about 0.17 um2
+     - 4,250
+   * - scan swap, about 7,000 flops at 0.0729 um2
+     - 511
+   * - tree and repair, 10% of 4,761
+     - 476
+   * - placed cells
+     - 5,237
+   * - outline at 56%
+     - 9,352
+   * - planned outline, 75 by 125.28 um
+     - 9,396 (55.7%)
+
+The height of 125.28 um is fixed by the stack at the top, so the width takes
+the change when the synthesized area is known.
+
+Inside a partition the data also flows west to east, from the input register
+through rotation, overlap-add, scaling and the gearbox buffer to the staging
+and word registers at the east edge. From the read rotation onward the logic
+is organized in four bands of 31.3 um, one for each sub-lane, each in front
+of its 248 DAC pins. Every band takes the same 16 bits of each bank word on
+its west side (see the pin orders in the integration notes), so no data
+crosses between bands after the rotation.
+
+Pins against edges
+------------------
+
+Pins on the west and east edges are on M4 (horizontal, 0.048 um pitch), at
+least two tracks (0.096 um) apart, and ``in_data`` and ``row_data`` at least
+four tracks (0.192 um) apart. The top west edge keeps all its pins at four
+tracks, and its clock pin is on M6. The table gives the length that each edge
+needs at the smallest spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - smallest spacing (um)
+     - length needed (um)
+     - edge (um)
+   * - partition east (``dac_data``, ``dac_clk``)
+     - 993
+     - 0.096
+     - 95.3
+     - 125.28
+   * - partition west (``row_data`` in four bands, controls at mid-height)
+     - 512 and 46
+     - 0.192 and 0.096
+     - 102.7
+     - 125.28
+   * - top west (``in_data`` in the middle, AXI north, scan south)
+     - 2,048 and 186
+     - 0.192
+     - 428.9
+     - 545
+   * - top east (four partitions, on the partition pin tracks)
+     - 3,972
+     - 0.096
+     - 381.3
+     - 545
+
+At the smallest practical spacing of two tracks, the 2,234 M4 pins of the
+top west edge would need 214.5 um. The four-track spacing is used instead, so
+that the ``in_data`` field (393.2 um) spans the bank rows that it feeds. The
+eight lanes' copies of each bit stand side by side, so each bit's 8-way
+rotation is local to its eight pins, and only the rotated lanes cross to
+their banks.
+
+Routing reservation
+-------------------
+
+The chip reserves one third of the M7 tracks over the block for its receive
+buses. The reservation is drawn as narrow routing blockages spread over the
+whole width, between columns where the power grid drops its vias from M8 to
+M6. A band over a partition then no longer leaves an M6 strap fed from one end
+(finding R10). The pattern is given in the integration notes (Routing
+reservation).
+
+Clock tree
+==========
+
+The insertion delays of the specification are upper limits. The skew limits
+bind first, because a pair of trees landed at different limits would be far
+apart (350 ps against 595 ps puts the read register and the channel input
+register 245 ps apart, finding R3). Every tree is therefore planned to land
+near 320 to 330 ps at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, endpoint
+     - limit (ps)
+     - planned landing (ps)
+   * - clk_tx, top flops
+     - 350
+     - 320, trunk from the west port on M6 and M7
+   * - clk_tx, partition ``clk_tx`` pins
+     -
+     - 150, four equal branches
+   * - clk_tx, partition flops
+     - 595
+     - 330 (partition tree about 180)
+   * - clk_tx, SRAM clock pins
+     -
+     - 260
+   * - clk_cfg, register file
+     - 420
+     - 330, divider near the root
+   * - clk_dac, word registers
+     - 714
+     - 320, divider at the partition clock entry, never later than the
+       staging register
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew figure
+     - limit (ps)
+     - planned (ps)
+   * - within a partition, each clock
+     - 80
+     - within 80
+   * - top read register to channel input register
+     - 100
+     - 10
+   * - ``config_shadow`` to channel input register
+     - 100
+     - 10
+   * - register file (clk_cfg) to ``config_shadow`` (clk_tx), and back
+     - 100
+     - 10
+   * - word staging (clk_tx) to word register (clk_dac)
+     - 100
+     - capture about 10 early
+   * - the four forwarded word clocks at ``dac<n>_clk``, slow and fast corners
+     - 50
+     - top branch mismatch only
+
+The word register's clock is never later than the staging register it
+captures from, because a late capture clock would need hold fixes on 992
+bits. The four forwarded word clocks come from identical partitions (one
+netlist and one set of parasitics), and each top port lies on its partition
+pin, so their spread is the mismatch of the four top branches to the
+partitions' ``clk_tx`` pins, which gets the whole 50 ps. The shaper input
+registers sit near the root of the top tree and are balanced no later than
+the mean arrival, because the minimum input delay of 0 ps would otherwise
+need delay cells on 2,050 inputs.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails and M5 and M6 straps. M8 and M9 form the mesh,
+fed from bumps that the analysis takes as power sources. M7 carries only the
+via stacks from M8 to M6, outside the reserved tracks. The partition has M1,
+M2 and M5, with its supply pins on M5, which the top meets from M6 at every
+crossing.
+
+The specification's static drop of 3% a rail is shared out between the
+levels, since their drops add. The top's share is larger because it carries
+the SRAMs and the long M6 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop a rail
+   * - top
+     - 2.5%
+   * - partition
+     - 0.5%
+   * - sum
+     - 3%
+
+The analysis assumes 3 mW for each SRAM, 48 mW for the sixteen, all in the
+two SRAM columns. The activity for the rest comes from the sustained
+workload of the testbench.
+
+Scan
+====
+
+Every functional flop but the synchronizer flops becomes a scan flop after
+the floorplan, and the chains are stitched by location after a first global
+placement. Each chain holds one clock domain, at most about 1,000 flops, and
+no chain ends on a synchronizer. The partition chains go straight to their
+own top pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - domain
+     - planned flops a chain
+   * - partition
+     - 7
+     - clk_tx
+     - about 870
+   * - partition
+     - 1
+     - clk_dac
+     - 992 (word register)
+   * - top
+     - 7
+     - clk_tx
+     - about 650
+   * - top
+     - 1
+     - clk_cfg
+     - about 200
+
+In shift mode ``test_mode`` puts scan_clk on every flop through the root mux
+and the divider muxes. Shift leaves the counters and dividers at scanned
+values (finding R8), so both resets must be applied after shift, as at
+power-up.
+
+Size
+====
+
+The partition flops follow from the datapath. The figures are planned, at a
+``DELAY_DEPTH`` of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - flops
+   * - channel input (row data, row controls, settings, ``word_sync``, ``tx_rst``)
+     - 539
+   * - rotation and overlap-add (32 sums of 17 bits)
+     - 544
+   * - tail (64 samples of 16 bits)
+     - 1,024
+   * - codes (32 of 8 bits)
+     - 256
+   * - gearbox buffer (4 sub-lanes of 77 samples of 8 bits)
+     - 2,464
+   * - offset history (4 sub-lanes of 7 samples of 8 bits)
+     - 224
+   * - word staging
+     - 992
+   * - word register
+     - 992
+   * - total, before counters and control
+     - 7,035
+
+The skew offsets select each of the 992 staged bits from ``DELAY_DEPTH``
+sources, so the offset multiplexers and history grow linearly with
+``DELAY_DEPTH``, which is why that parameter sizes the partition. The top has
+about 4,700 flops (input and read registers, shadows, register file) and
+about 14,000 logic cells (rotator, set select, control, repeaters), both
+planned.
+
+Verification
+============
+
+The specification and a bit-exact reference model (``model/``) come before
+the RTL. The model generates the test cases in ``tests/cases/``, with the
+expected staged word of every word slot of every channel.
+
+Benches
+-------
+
+The top-level testbench is self-checking and written from this specification
+by someone other than the RTL's author. It runs in Verilator and in the
+simulator, with at most twelve runs that take under 40 seconds together. The
+partition has a bench of its own, used for its mutants. The top-level runs
+must cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - sustained workload
+     - back-to-back blocks in all four start phases, every word bit-exact,
+       ``cycles_per_block``, ``samples_per_block`` and ``latency_cycles``,
+       activity for power
+   * - random settings
+     - scale and offsets per block, values above the range (clamping and
+       read-back), one setting a block (finding R2)
+   * - framing and gaps
+     - early, late and missing ``in_start``, entries past the 64th, gaps in
+       and between blocks, STATUS bits, no set read and written in a cycle
+   * - offsets at block boundaries
+     - a gap with offset 5 on sub-lane 1 (case C1), offset changes on
+       back-to-back blocks (samples dropped or repeated as specified)
+   * - tx reset alone
+     - in mid-traffic with an AXI write open, first entry accepted at edge
+       k+3, idle words during the reset
+   * - cfg reset alone
+     - in mid-traffic with an AXI write open, first handshake, defaults taken
+       at the next block
+   * - both resets
+     - clocks stop low, first forwarded edge after an idle word
+   * - resync
+     - in phase (no change at any port) and with one partition forced out
+       of phase (flush, case C3)
+   * - AXI collisions
+     - read and write of one register on one edge, write-1-to-clear against
+       a new event, byte strobes, unmapped addresses
+   * - divider phase
+     - all five dividers in phase after power-up, after every resync write,
+       and after shift followed by both resets
+
+Own scripts
+-----------
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through every chain of both levels
+* a short four-state simulation in which no control output is unknown after
+  reset
+* flat timing across the levels at the slow and fast corners, with each
+  level's netlist and parasitics
+* clock skew at crossing pairs across the levels, insertion delay, and the
+  spread of the four forwarded word clocks at both corners
+* the SLVT share (at most 35% of cells) and the partition utilization
+* a CI check of the placed design and flow settings against the floorplan and
+  scan rules (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers, the M7 blockage share)
+
+Each such script is seen to fail once on a bad input before it is trusted.
+
+Sign-off
+--------
+
+Each level is signed off by the installed ``signoff`` command with its own
+configuration (``dac_channel`` and ``dac_serializer``), the partition first.
+CI runs the lock, design and bench checks on every landing, the early checks
+on each level, and the flow through global placement of the partition. A full
+rebuild from a clean checkout to GDS, with the sign-off command and the own
+scripts, runs outside CI. The design is signed off when one such run gives
+SIGNOFF PASS at both levels and the own scripts pass. Until then each miss
+stands in ``signoff/pending`` with its figure.
+
+No run has been made at the time of writing, so every figure in this
+document is a planned estimate.
