@@ -1,0 +1,152 @@
+LEVEL ?= dac_channel
+PARTITION := dac_channel
+TOP := dac_serializer
+THREADS ?= 4
+
+BUILD_ROOT ?= build
+BUILD := $(BUILD_ROOT)/$(LEVEL)
+VIEWS := $(BUILD_ROOT)/$(PARTITION)/views
+
+# kit views: the slow corner for synthesis and placement, the fast one for views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# lvt first, so that flops and clock buffers are lvt
+corner_libs = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+LIBS_SLOW := $(call corner_libs,SS)
+LIBS_FAST := $(call corner_libs,FF)
+
+# cells that synthesis and layout leave alone; flops without a scan twin included
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+RTL_PACKAGE := rtl/dac_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
+
+# SDC_<level> takes the place of one level's constraints; without any, a bare clock keeps the flow running
+SDC = $(firstword $(SDC_$(LEVEL)) $(wildcard constraints/$(LEVEL).func.sdc) $(BUILD)/bare_clock.sdc)
+
+ifeq ($(LEVEL),$(TOP))
+MACRO_LEFS := $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
+MACRO_LIBS_SLOW := $(SRAM_LIB) $(VIEWS)/$(PARTITION)_slow.lib
+BLACKBOXES := $(PARTITION)
+# synthesis times the partition by its slow view; PARTITION_STUB=1 takes a bare black box
+ifeq ($(PARTITION_STUB),1)
+SYNTH_MACRO_LIBS := $(SRAM_LIB)
+else
+SYNTH_MACRO_LIBS := $(SRAM_LIB) $(VIEWS)/$(PARTITION)_slow.lib
+endif
+else
+MACRO_LEFS :=
+MACRO_LIBS_SLOW :=
+BLACKBOXES :=
+SYNTH_MACRO_LIBS :=
+endif
+
+export LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL
+export LIBS_SLOW LIBS_FAST MACRO_LIBS_SLOW SYNTH_MACRO_LIBS DONT_USE SYNTH_DONT_USE RTL_FILES BLACKBOXES SDC
+
+include tools/tools.mk
+
+LEVEL_SCRIPTS := flow/common.tcl flow/pins.tcl flow/$(LEVEL).tcl
+
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place image views congestion clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan_swap: $(BUILD)/3_scan_swap.odb
+global_place: $(BUILD)/4_global_place.odb
+scan_stitch: $(BUILD)/5_scan_stitch.odb
+place: $(BUILD)/6_place.odb $(BUILD)/placed.png
+image: $(BUILD)/placed.png
+views: $(VIEWS)/$(PARTITION).lef
+
+# a stage runs again when the content of its inputs changes, not their dates:
+# each stage depends on a sum file that is rewritten only when the sums differ.
+define input_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
+endef
+
+$(BUILD)/bare_clock.sdc:
+	@mkdir -p $(@D)
+	printf '%s\n' \
+	  'create_clock -name clk_tx -period 888.889 [get_ports clk_tx]' \
+	  'set_clock_uncertainty -setup 26.7 [get_clocks clk_tx]' \
+	  'set_clock_uncertainty -hold 8 [get_clocks clk_tx]' \
+	  'set_timing_derate -early 0.95' \
+	  'set_timing_derate -late 1.05' > $@
+
+$(BUILD)/synth.sum: $(RTL_FILES) $(SDC) $(SYNTH_MACRO_LIBS) tools/synth.tcl FORCE
+	$(call input_sum,$(SYNTH_CMD) $(SYNTH_DONT_USE) $(LIBS_SLOW))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	rm -f $@
+	$(SYNTH_CMD) > $(BUILD)/synth.log 2>&1 || { tail -30 $(BUILD)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|slack" $(BUILD)/synth_results.txt || true
+
+# layout stages: script, the level's settings, the stage before, and the command line
+stage_inputs = flow/$(1).tcl $(LEVEL_SCRIPTS) $(SDC) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
+
+define layout_stage
+$(BUILD)/$(2).sum: $(3) $(call stage_inputs,$(1)) FORCE
+	$$(call input_sum,$$(LAYOUT_CMD) $$(DONT_USE) $$(LIBS_SLOW))
+
+$(BUILD)/$(2).odb: $(BUILD)/$(2).sum
+	rm -f $$@
+	@echo "$(1): $(LEVEL)"
+	@start=$$$$(date +%s); \
+	STAGE=$(1) STAGE_DB=$(2) $$(LAYOUT_CMD) flow/$(1).tcl > $(BUILD)/$(2).log 2>&1 \
+	  && $$(call layout_log_check,$(BUILD)/$(2).log) || { tail -40 $(BUILD)/$(2).log; exit 1; }; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(2).time
+endef
+
+$(eval $(call layout_stage,floorplan,1_floorplan,$(BUILD)/synth.v))
+$(eval $(call layout_stage,pdn,2_pdn,$(BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,scan_swap,3_scan_swap,$(BUILD)/2_pdn.odb))
+$(eval $(call layout_stage,global_place,4_global_place,$(BUILD)/3_scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(BUILD)/4_global_place.odb))
+$(eval $(call layout_stage,place,6_place,$(BUILD)/5_scan_stitch.odb))
+
+$(BUILD)/placed.png: $(BUILD)/6_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_place.def IMAGE=$(abspath $@) $(IMAGE_CMD) flow/image.tcl > $(BUILD)/image.log 2>&1 \
+	  && test -s $@ || { tail -20 $(BUILD)/image.log; exit 1; }
+
+# a trial global route of the placed design
+congestion: $(BUILD)/6_place.odb flow/congestion.tcl
+	STAGE=congestion STAGE_DB=none $(LAYOUT_CMD) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1 \
+	  || { tail -40 $(BUILD)/congestion.log; exit 1; }
+	@grep -E "^Total  |Tightest area|setup_worst" $(BUILD)/congestion.log $(BUILD)/congestion.report.txt | tail -5
+
+# the partition's abstract and timing views, for the top; the top asks the partition's own make
+ifeq ($(LEVEL),$(TOP))
+$(VIEWS)/$(PARTITION).lef: FORCE
+	$(MAKE) LEVEL=$(PARTITION) views
+else
+$(VIEWS)/$(PARTITION).sum: $(BUILD)/6_place.odb flow/views.tcl $(SDC) FORCE
+	$(call input_sum,$(LAYOUT_CMD) $(LIBS_SLOW) $(LIBS_FAST))
+
+# one corner a session, from constraints without the driving cells that would count in every arc
+$(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION).sum
+	rm -f $@
+	grep -v '^ *set_driving_cell' $(SDC) > $(VIEWS)/views.sdc
+	for corner in slow fast; do \
+	  CORNER=$$corner VIEW_SDC=$(VIEWS)/views.sdc $(LAYOUT_CMD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	    || { tail -30 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+endif
+
+$(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_fast.lib: $(VIEWS)/$(PARTITION).lef ;
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,155 @@
+set level $::env(LEVEL)
+set build $::env(BUILD)
+
+proc read_timing_views {} {
+  foreach lib [concat $::env(LIBS_SLOW) $::env(MACRO_LIBS_SLOW)] {
+    read_liberty $lib
+  }
+}
+
+proc set_wire_values {} {
+  source $::env(RC_TCL)
+  # the kit leaves the mesh layers without resistance, which stops drop analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc open_stage {name} {
+  read_timing_views
+  read_db $::build/$name.odb
+  read_sdc $::env(SDC)
+  set_wire_values
+  set_dont_use $::env(DONT_USE)
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {} {
+  write_db $::build/$::env(STAGE_DB).odb
+}
+
+proc report_stage {file} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set flops 0
+  set area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set inst_area [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $inst_area}]
+    } elseif {[$master getType] == "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + $inst_area}]
+    } else {
+      incr cells
+      set area [expr {$area + $inst_area}]
+      incr slvt [string match *_ASAP7_75t_SL [$master getName]]
+      incr flops [$master isSequential]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+
+  set channel [open $file w]
+  puts $channel "stage $::env(STAGE)"
+  puts $channel "setup_worst_slack_ps [format %.1f [sta::worst_slack -max]]"
+  puts $channel "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $channel "cells $cells"
+  puts $channel "flops $flops"
+  puts $channel "slvt_share_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]"
+  puts $channel "cell_area_um2 [format %.1f $area]"
+  puts $channel "macro_area_um2 [format %.1f $macro_area]"
+  puts $channel "core_area_um2 [format %.1f $core_area]"
+  puts $channel "utilization_pct [format %.1f [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]]"
+  close $channel
+  puts [exec cat $file]
+}
+
+# an unconstrained endpoint or an unclocked register stops the flow. Scan inputs of flops
+# that are not stitched yet are left out, and so are ports that a clock is defined on.
+proc check_constraint_gaps {file} {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $file
+  set channel [open $file r]
+  set gaps 0
+  set counted 0
+  while {[gets $channel line] >= 0} {
+    set item [string trim $line]
+    if {[string match Warning:* $line]} {
+      set counted [regexp {unconstrained endpoint|unclocked|no clock|not connected to a master} $line]
+    } elseif {$counted && $item != "" && ![regexp {^\[[A-Z]+ |/(SE|SI)$} $item] && $item ni $clock_sources} {
+      puts "constraint gap: $item"
+      incr gaps
+    }
+  }
+  close $channel
+  if {$gaps} {
+    error "$gaps constraint gaps, see $file"
+  }
+}
+
+# macros fixed inside the die, apart from each other, on the manufacturing grid
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro fault: [$inst getName] is [$inst getPlacementStatus]"
+      incr faults
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "macro fault: [$inst getName] leaves the die"
+      incr faults
+    }
+    if {$x % $grid || $y % $grid} {
+      puts "macro fault: [$inst getName] is off the manufacturing grid"
+      incr faults
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other != $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "macro fault: [$inst getName] overlaps [$other getName]"
+        incr faults
+      }
+    }
+  }
+  if {$faults} {
+    error "$faults macro faults"
+  }
+}
+
+# every supply pin of every instance on its net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+        puts "open supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are open"
+  }
+}
+
+source flow/$level.tcl

@@ -1,0 +1,212 @@
+# routing: M8 and M9 carry power only
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer M4
+
+# outline: data flows west to east through these columns; the partition column is as wide as its view
+set columns {
+  west_strip 20.0
+  write_channel 90.0
+  sram_a 33.25
+  centre_channel 40.0
+  sram_b 33.25
+  read_channel 70.0
+}
+set partition_gap 0.864
+set partition_channel 10.8
+set die_height 546.48
+set core_margin 0.54
+set tap_distance 25.0
+
+# origins of macros stay on a 0.432 um grid in x and 2.16 um in y, where sites, rows
+# and the M4 and M5 tracks meet, so that the partition pins sit on the tracks of the top.
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc block_width {cell} {
+  return [microns [[[ord::get_db] findMaster $cell] getWidth]]
+}
+
+proc level_outline {} {
+  set x 0.0
+  set ::column_x [dict create]
+  foreach {name width} $::columns {
+    dict set ::column_x $name $x
+    set x [expr {$x + $width}]
+    puts "outline: $name [format %7.2f $width] um, to [format %.2f $x]"
+  }
+  set partition_width [block_width dac_channel]
+  dict set ::column_x partitions $x
+  set die_width [snap [expr {$x + $partition_width + $::partition_gap}] 0.432]
+  set ::die_width $die_width
+  puts "outline: partitions [format %7.2f $partition_width] um and [format %.3f $::partition_gap] um to the east edge"
+
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set macro_area 0.0
+  set flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr flops [string match DFFHQN* [$master getName]]
+    }
+  }
+  set free_area [expr {$die_width * $::die_height - $macro_area}]
+  set placed_area [expr {($cell_area + $flops * 0.0729) * 1.1}]
+  puts "outline: die [format %.3f $die_width] x $::die_height um"
+  puts "outline: cells [format %.0f $cell_area] um2 with scan and repair [format %.0f $placed_area] um2, [format %.1f [expr {100 * $placed_area / $free_area}]]% of the [format %.0f $free_area] um2 beside the macros"
+
+  set die [list 0 0 $die_width $::die_height]
+  set core [list $::core_margin $::core_margin [expr {$die_width - $::core_margin}] [expr {$::die_height - $::core_margin}]]
+  return [list $die $core]
+}
+
+# macros: set A in column A, mirrored so that its pins face the centre channel; set B in
+# column B with its pins to the west; bank k of both sets in row k of eight; the four
+# partitions stacked on the east edge, channel 0 at the bottom
+set sram_name_rule {gen_set\[([01])\]\.gen_bank\[([0-7])\]}
+set partition_name_rule {^u_channel([0-3])$}
+set macro_row_halo_x 2.16
+set macro_row_halo_y 5.4
+
+proc place_level_macros {} {
+  set block [ord::get_db_block]
+  set row_pitch [expr {$::die_height / 8}]
+  set sram_width [block_width fakeram7_64x256]
+  set sram_height [microns [[[ord::get_db] findMaster fakeram7_64x256] getHeight]]
+  set placed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set plain_name [string map {\\ {}} $name]
+    set cell [[$inst getMaster] getName]
+    if {$cell == "fakeram7_64x256"} {
+      if {![regexp $::sram_name_rule $plain_name -> set bank]} {
+        error "SRAM $name does not name its set and bank"
+      }
+      set column [expr {$set ? "sram_b" : "sram_a"}]
+      set x [snap [dict get $::column_x $column] 0.432]
+      set y [snap [expr {$bank * $row_pitch + ($row_pitch - $sram_height) / 2}] 2.16]
+      set orientation [expr {$set ? "R0" : "MY"}]
+      place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+      incr placed
+    } elseif {$cell == "dac_channel"} {
+      if {![regexp $::partition_name_rule $plain_name -> channel]} {
+        error "partition $name does not name its channel"
+      }
+      set height [microns [[$inst getMaster] getHeight]]
+      set stack [expr {4 * $height + 3 * $::partition_channel}]
+      set x [snap [expr {$::die_width - $::partition_gap - [block_width dac_channel]}] 0.432]
+      set y [snap [expr {($::die_height - $stack) / 2 + $channel * ($height + $::partition_channel)}] 2.16]
+      place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+      incr placed
+    }
+  }
+  if {$placed != 20} {
+    error "placed $placed macros, expected 16 SRAMs and 4 partitions"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+# west: the eight lanes' copies of each input bit side by side, clocks, resets, AXI and
+# scan at mid-height; east: each DAC port on the track of its partition pin
+proc place_level_pins {} {
+  set lanes {}
+  set data [bus_ports in_data]
+  for {set bit 0} {$bit < 256} {incr bit} {
+    for {set lane 0} {$lane < 8} {incr lane} {
+      lappend lanes [lindex $data [expr {256 * $lane + $bit}]]
+    }
+  }
+  set controls {clk_tx tx_rst_n cfg_rst_n in_valid in_start cfg_clk}
+  foreach port {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb axi_bvalid axi_bready axi_bresp
+                axi_arvalid axi_arready axi_araddr axi_rvalid axi_rready axi_rdata axi_rresp} {
+    if {[[ord::get_db_block] findBTerm $port] != "NULL"} {
+      lappend controls $port
+    } else {
+      set controls [concat $controls [bus_ports $port]]
+    }
+  }
+  set controls [concat $controls scan_clk scan_en test_mode [bus_ports scan_in] [bus_ports scan_out]]
+  set west [concat [lrange $lanes 0 1023] $controls [lrange $lanes 1024 end]]
+  spread_pins $west west $::pin_layer 1.0 [expr {$::die_height - 1.0}]
+
+  set east {}
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set east [concat $east [bus_ports dac${channel}_data] dac${channel}_clk]
+  }
+  align_pins $east east $::pin_layer
+}
+
+# one third of the M7 tracks is reserved for the chip's receive buses, as narrow routing
+# blockages between the via columns of the grid, so that no M6 strap is fed from one end.
+set via_column_pitch 24.0
+set via_column_offset 12.0
+set reserved_m7_share [expr {1.0 / 3}]
+
+proc via_columns {} {
+  set columns {}
+  for {set x $::via_column_offset} {$x < $::die_width - 1.0} {set x [expr {$x + $::via_column_pitch}]} {
+    lappend columns $x
+  }
+  return $columns
+}
+
+proc add_level_blockages {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  set tracks [llength [$grid getGridX]]
+  set pitch [microns [$layer getPitch]]
+  set columns [via_columns]
+  set gaps [expr {[llength $columns] - 1}]
+  set band_tracks [expr {int(ceil($tracks * $::reserved_m7_share / $gaps))}]
+  set band_width [expr {$band_tracks * $pitch}]
+  set first_track [microns [lindex [$grid getGridX] 0]]
+  for {set gap 0} {$gap < $gaps} {incr gap} {
+    set middle [expr {([lindex $columns $gap] + [lindex $columns [expr {$gap + 1}]]) / 2}]
+    set low [expr {$first_track + round(($middle - $band_width / 2 - $first_track) / $pitch) * $pitch - $pitch / 2}]
+    odb::dbObstruction_create $block $layer [dbu $low] [dbu 0] [dbu [expr {$low + $band_width}]] [[$block getDieArea] yMax]
+  }
+  puts "M7 reservation: $gaps bands of $band_tracks tracks ([format %.3f $band_width] um), [expr {$gaps * $band_tracks}] of $tracks tracks ([format %.1f [expr {100.0 * $gaps * $band_tracks / $tracks}]]%)"
+}
+
+# placement
+set placement_density 0.6
+
+# scan: seven chains on the core clock and one on the configuration clock; the partition
+# chains run from scan_in[8] up, straight through to the partitions
+set scan_chains {clk_tx 7 clk_cfg 1}
+set scan_chain_limit 1000
+set scan_stripe_height 4.32
+set scan_enable_fanout 24
+
+# power grid: rails, M5 and M6 straps, M7 only in the via columns, M8 and M9 mesh
+set supply_pin_layers M9
+set core_straps [list \
+  {M5 0.216 5.184 10.8 2.7} \
+  {M6 0.288 5.112 10.8 2.7} \
+  [list M7 0.544 0.544 $via_column_pitch [expr {$via_column_offset - 0.816 - $core_margin}]] \
+  {M8 1.6 8.4 20.0 5.0} \
+  {M9 1.6 8.4 20.0 5.0} \
+]
+set core_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 -cut_pitch 0.078}
+  {M7 M8}
+  {M8 M9 -cut_pitch 0.114}
+}
+set macro_grids {
+  {sram fakeram7_64x256 {2 2 2 2} {M4 M5}}
+  {partition dac_channel {0 0 0 0} {M5 M6}}
+}

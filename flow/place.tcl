@@ -1,0 +1,27 @@
+source flow/common.tcl
+open_stage 5_scan_stitch
+
+# legalize, then repair at the slow corner with the derates and uncertainty of the constraints
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+report_stage $build/6_place.report.txt
+report_design_area
+report_cell_usage -verbose > $build/6_place.cells.txt
+report_checks -path_delay max -group_path_count 5 > $build/6_place.setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_place.limits.txt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_def $build/6_place.def
+write_verilog $build/6_place.v
+save_stage
