@@ -1,7 +1,7 @@
 package dac_pkg;
 
   // sizing parameter of the skew delay, 4 to 16 sub-lane samples
-  localparam int DELAY_DEPTH = 8;
+  localparam int DELAY_DEPTH = 6;
 
   localparam int OFFSET_WIDTH = 4;
   localparam int SAMPLE_WIDTH = 16;
