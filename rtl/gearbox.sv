@@ -157,8 +157,9 @@ module gearbox
   assign word_offset = head_offset;
   assign word = {(WORD_SAMPLES*CODE_WIDTH){take}} & head;
 
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst) !(accept && base == 2'd2));
-  block_alignment: assert property (@(posedge clk) disable iff (rst) !(accept && code_first && fill != 5'd0));
-  flush_apart: assert property (@(posedge clk) disable iff (rst) !(word_flush && word_stage));
+  // the checks stay off until the reset is known, so that power-up does not trip them
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && base == 2'd2));
+  block_alignment: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(accept && code_first && fill != 5'd0));
+  flush_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(word_flush && word_stage));
 
 endmodule
