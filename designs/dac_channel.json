@@ -35,7 +35,10 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sync",
+      "+test=flush",
+      "+test=reset"
     ]
   },
   "spec": "doc/plan.rst",
