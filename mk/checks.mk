@@ -1,0 +1,209 @@
+include tools/checks_tools.mk
+
+# the project's own checks of the specification's targets that the sign-off command does not
+# measure; each keeps its report in build/checks/NAME, and each has a self-test on a bad input
+PYTHON ?= python3
+CHECKS_ROOT := $(BUILD_ROOT)/checks
+RUN_CHECK := scripts/run_check.sh $(CHECKS_ROOT)
+EXPECT_FAILURE := scripts/expect_failure.sh
+CHECK_CASES := tests/cases/checks
+
+# databases: the final ones unless a stage is named, such as CHECK_STAGE=6_place
+CHECK_STAGE ?= final
+PARTITION_STAGE ?= $(CHECK_STAGE)
+TOP_STAGE ?= $(CHECK_STAGE)
+PARTITION_BUILD := $(BUILD_ROOT)/$(PARTITION)
+TOP_BUILD := $(BUILD_ROOT)/$(TOP)
+PARTITION_NETLIST ?= $(PARTITION_BUILD)/$(PARTITION_STAGE).v
+TOP_NETLIST ?= $(TOP_BUILD)/$(TOP_STAGE).v
+PARTITION_DEF ?= $(PARTITION_BUILD)/$(PARTITION_STAGE).def
+TOP_DEF ?= $(TOP_BUILD)/$(TOP_STAGE).def
+PARTITION_CHAINS ?= $(PARTITION_BUILD)/scan_chains.txt
+TOP_CHAINS ?= $(TOP_BUILD)/scan_chains.txt
+PARTITION_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
+
+# extracted parasitics of each level, {corner} being slow or fast; none times ideal wires
+PARTITION_SPEF ?= $(VIEWS)/$(PARTITION)_{corner}.spef
+TOP_SPEF ?= $(TOP_BUILD)/$(TOP)_{corner}.spef
+CHECK_CLOCKS ?= propagated
+
+CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
+KIT_MODELS := tb/models/kit_cells.sv tb/models/fakeram7_64x256.sv
+CELL_MODELS := $(CHECKS_ROOT)/models/cells.v
+
+OWN_CHECKS := check-flat-timing check-clock-skew check-insertion-delay check-word-clocks check-slvt-share \
+              check-partition-area check-dividers check-scan-shift check-reset-x
+OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
+
+.PHONY: checks checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) clock-arrival
+
+# every check runs; the summary fails when any did not pass
+checks:
+	@rm -f $(addsuffix /result,$(addprefix $(CHECKS_ROOT)/,$(OWN_CHECKS) clock-arrival))
+	-@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	@failed=0; \
+	for check in clock-arrival $(OWN_CHECKS); do \
+	  result="not-run -"; \
+	  if [ -f $(CHECKS_ROOT)/$$check/result ]; then result=$$(cat $(CHECKS_ROOT)/$$check/result); fi; \
+	  set -- $$result; \
+	  printf '%-24s %-8s %6s s\n' $$check $$1 $$2; \
+	  if [ $$1 != pass ]; then failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed = 0
+
+checks-selftest:
+	$(MAKE) --no-print-directory -k $(OWN_SELFTESTS)
+
+# flat timing across the levels: both modes, setup at the slow corner, hold at both
+FLAT_ARGUMENTS = --sta "$(STA_CMD)" --top $(TOP) --top-netlist $(TOP_NETLIST) --partition-netlist $(PARTITION_NETLIST) \
+  --instances $(PARTITION_INSTANCES) --top-spef "$(TOP_SPEF)" --partition-spef "$(PARTITION_SPEF)" \
+  --slow-libs $(LIBS_SLOW) $(SRAM_LIB) --fast-libs $(LIBS_FAST) $(SRAM_LIB) \
+  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --sdc 'constraints/$(TOP).{mode}.sdc' --clocks $(CHECK_CLOCKS)
+
+check-flat-timing:
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/flat_timing.py $(FLAT_ARGUMENTS) --out $(CHECKS_ROOT)/$@
+
+# a slack of 2 ns can't be met in the functional mode at the slow corner
+check-flat-timing-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "ps below 2000 ps" \
+	  $(PYTHON) scripts/flat_timing.py $(FLAT_ARGUMENTS) --sessions func_slow --target setup_slack_ps=2000 \
+	  --out $(CHECKS_ROOT)/$@
+
+# clock arrival at every flop, crossing pair and word clock port, one session a corner
+CLOCK_RECORDS := $(CHECKS_ROOT)/clock-arrival/slow.txt $(CHECKS_ROOT)/clock-arrival/fast.txt
+
+clock-arrival:
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_measure.py $(FLAT_ARGUMENTS) --out $(CHECKS_ROOT)/$@
+
+check-clock-skew: clock-arrival
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check skew --instances $(PARTITION_INSTANCES) \
+	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt fast=$(CHECKS_ROOT)/clock-arrival/fast.txt
+
+# insertion delay is judged at the slow corner, where the tree's landing points are planned
+check-insertion-delay: clock-arrival
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check insertion --instances $(PARTITION_INSTANCES) \
+	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt
+
+check-word-clocks: clock-arrival
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check word_clocks --instances $(PARTITION_INSTANCES) \
+	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt fast=$(CHECKS_ROOT)/clock-arrival/fast.txt
+
+CLOCK_CASE := --instances u_channel0 u_channel1 --record slow=$(CHECK_CASES)/clocks/arrivals.txt
+
+check-clock-skew-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "u_channel1 clk_tx skew 90.0 ps above 80 ps" \
+	  $(PYTHON) scripts/clock_checks.py --check skew $(CLOCK_CASE)
+	@grep -F -q "crossing pair u_config_shadow.offset/CLK to u_channel0/u_word_register.word/CLK" $(CHECKS_ROOT)/$@/report.txt \
+	  && grep -F -q "no crossing flop pair from clk_tx to clk_cfg" $(CHECKS_ROOT)/$@/report.txt \
+	  || { echo "the crossing faults of the case are missing"; exit 1; }
+
+check-insertion-delay-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "clk_dac flops insertion delay 720.0 ps above 714 ps" \
+	  $(PYTHON) scripts/clock_checks.py --check insertion $(CLOCK_CASE)
+
+check-word-clocks-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "word clock spread (late) 60.0 ps above 50 ps" \
+	  $(PYTHON) scripts/clock_checks.py --check word_clocks --instances u_channel0 u_channel1 u_channel2 u_channel3 \
+	  --record slow=$(CHECK_CASES)/clocks/arrivals.txt
+
+# SLVT share of the standard cells of each level's netlist
+check-slvt-share:
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) \
+	  --level $(PARTITION)=$(PARTITION_NETLIST) --level $(TOP)=$(TOP_NETLIST)
+
+check-slvt-share-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "SLVT share 50.0% above the limit of 35%" \
+	  $(PYTHON) scripts/slvt_share.py --lef $(CELL_LEFS) --level slvt_heavy=$(CHECK_CASES)/slvt_share/netlist.v
+
+# utilization of the placed partition, and the channels between the partitions at the top
+check-partition-area:
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/partition_area.py --partition-def $(PARTITION_DEF) --top-def $(TOP_DEF) \
+	  --lef $(CHECK_LEFS) --partition $(PARTITION) --instances 4
+
+check-partition-area-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "partition utilization 68.8% above the limit of 56%" \
+	  $(PYTHON) scripts/partition_area.py --partition-def $(CHECK_CASES)/partition_area/partition.def \
+	  --top-def $(CHECK_CASES)/partition_area/top.def --lef $(TECH_LEF) $(CELL_LEFS) $(CHECK_CASES)/partition_area/partition.lef
+	@grep -F -q "channel between u_channel1 and u_channel2 is 14.040 um wide" $(CHECKS_ROOT)/$@/report.txt \
+	  || { echo "the channel fault of the case is missing"; exit 1; }
+
+# divider phases: the top testbench's divider run, four-state in the simulator and two-state in Verilator
+DIVIDER_FILES = $(RTL_FILES) $(KIT_MODELS) tb/dac_serializer_tb.sv
+DIVIDER_VERILATOR := $(CHECKS_ROOT)/verilator/Vdac_serializer_tb
+BENCH_ARGUMENTS := --pass-text "BENCH PASS" --fail-text "BENCH FAIL" --timeout 600
+
+$(DIVIDER_VERILATOR): $(DIVIDER_FILES) tools/checks_tools.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(VERILATOR_BUILD_CMD) --top-module dac_serializer_tb -Mdir $(@D) $(DIVIDER_FILES) > $(CHECKS_ROOT)/verilator.log 2>&1 \
+	  || { tail -20 $(CHECKS_ROOT)/verilator.log; exit 1; }
+
+check-dividers: $(DIVIDER_VERILATOR)
+	@$(RUN_CHECK) $@ sh -c '\
+	  CHECK_NAME=dividers $(PYTHON) scripts/run_sim.py --name "dividers, four-state" $(BENCH_ARGUMENTS) \
+	    --log $(CHECKS_ROOT)/$@/four_state.log --file-list $(CHECKS_ROOT)/$@/files.f --files $(DIVIDER_FILES) \
+	    -- $(SIM_CMD) -f $(CHECKS_ROOT)/$@/files.f --top dac_serializer_tb +test=dividers; four_state=$$?; \
+	  CHECK_NAME=dividers $(PYTHON) scripts/run_sim.py --name "dividers, Verilator" $(BENCH_ARGUMENTS) \
+	    --log $(CHECKS_ROOT)/$@/verilator.log -- $(DIVIDER_VERILATOR) +test=dividers; two_state=$$?; \
+	  test $$four_state = 0 -a $$two_state = 0'
+
+# a partition counter loaded one phase late puts every word clock out of phase with the top,
+# in both simulations
+DIVIDER_MUTANT := $(CHECKS_ROOT)/check-dividers-selftest/word_clock.sv
+DIVIDER_MUTANT_FILES = $(subst rtl/word_clock.sv,$(DIVIDER_MUTANT),$(DIVIDER_FILES))
+
+check-dividers-selftest:
+	@mkdir -p $(CHECKS_ROOT)/$@/verilator
+	sed "s/word_sync_q ? 2'd2 :/word_sync_q ? 2'd3 :/" rtl/word_clock.sv > $(DIVIDER_MUTANT)
+	@! cmp -s rtl/word_clock.sv $(DIVIDER_MUTANT) || { echo "the phase load of rtl/word_clock.sv was not found"; exit 1; }
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "in a cycle of phase" \
+	  $(PYTHON) scripts/run_sim.py --name dividers $(BENCH_ARGUMENTS) --log $(CHECKS_ROOT)/$@/four_state.log \
+	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(DIVIDER_MUTANT_FILES) \
+	  -- $(SIM_CMD) -f $(CHECKS_ROOT)/$@/files.f --top dac_serializer_tb +test=dividers
+	$(VERILATOR_BUILD_CMD) --top-module dac_serializer_tb -Mdir $(CHECKS_ROOT)/$@/verilator $(DIVIDER_MUTANT_FILES) \
+	  > $(CHECKS_ROOT)/$@/verilator_build.log 2>&1 || { tail -20 $(CHECKS_ROOT)/$@/verilator_build.log; exit 1; }
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/verilator_report.txt "in a cycle of phase" \
+	  $(PYTHON) scripts/run_sim.py --name dividers $(BENCH_ARGUMENTS) --log $(CHECKS_ROOT)/$@/verilator.log \
+	  -- $(CHECKS_ROOT)/$@/verilator/Vdac_serializer_tb +test=dividers
+
+# scan shift through every chain of both levels, on the netlists with cell models from Liberty
+$(CELL_MODELS): $(LIBS_SLOW) tools/checks_tools.mk
+	mkdir -p $(@D)
+	$(MODEL_CMD) -p "$(foreach lib,$(LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
+	  > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; exit 1; }
+	mv $@.new $@
+
+SCAN_ARGUMENTS = --models $(CELL_MODELS) --lef $(CELL_LEFS) --sim "$(GATE_SIM_CMD)" --timeout 300
+
+check-scan-shift: $(CELL_MODELS)
+	@$(RUN_CHECK) $@ sh -c '\
+	  $(PYTHON) scripts/scan_shift.py --level $(PARTITION) --netlist $(PARTITION_NETLIST) \
+	    --chains $(PARTITION_CHAINS) --clock clk_tx $(SCAN_ARGUMENTS) --out $(CHECKS_ROOT)/$@/$(PARTITION); \
+	  partition=$$?; \
+	  $(PYTHON) scripts/scan_shift.py --level $(TOP) --netlist $(TOP_NETLIST) $(PARTITION_NETLIST) \
+	    --chains $(TOP_CHAINS) --partition-chains $(PARTITION_CHAINS) \
+	    --partition-instances $(PARTITION_INSTANCES) --clock scan_clk --hold tx_rst_n=1 cfg_rst_n=1 \
+	    $(SCAN_ARGUMENTS) --models $(CELL_MODELS) tb/models/fakeram7_64x256.sv --out $(CHECKS_ROOT)/$@/$(TOP); \
+	  top=$$?; \
+	  test $$partition = 0 -a $$top = 0'
+
+# the second chain of the case ends in an inverter although it is even
+check-scan-shift-selftest: $(CELL_MODELS)
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "chain scan_in[1] to scan_out[1] (clk_tx, 2 flops, same polarity): 64 of 64 bits wrong" \
+	  $(PYTHON) scripts/scan_shift.py --level scan_pair --netlist $(CHECK_CASES)/scan_shift/netlist.v \
+	  --chains $(CHECK_CASES)/scan_shift/scan_chains.txt --clock clk_tx $(SCAN_ARGUMENTS) --out $(CHECKS_ROOT)/$@
+
+# four-state reset check on the RTL with the SRAM model
+RESET_FILES = $(RTL_FILES) $(KIT_MODELS) scripts/reset_x_tb.sv
+RESET_ARGUMENTS := --pass-text "RESET CHECK PASS" --fail-text "RESET CHECK FAIL" --timeout 300
+
+check-reset-x:
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/run_sim.py --name reset_x $(RESET_ARGUMENTS) --log $(CHECKS_ROOT)/$@/sim.log \
+	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(RESET_FILES) -- $(SIM_CMD) -f $(CHECKS_ROOT)/$@/files.f --top reset_x_tb
+
+# a reset synchronizer whose output stays unknown leaves the AXI handshake outputs unknown
+check-reset-x-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "unknown after reset: axi_awready" \
+	  $(PYTHON) scripts/run_sim.py --name reset_x $(RESET_ARGUMENTS) --log $(CHECKS_ROOT)/$@/sim.log \
+	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(subst rtl/reset_sync.sv,$(CHECK_CASES)/reset_x/reset_sync.sv,$(RESET_FILES)) \
+	  -- $(SIM_CMD) -f $(CHECKS_ROOT)/$@/files.f --top reset_x_tb
