@@ -5,8 +5,11 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. Each row below is a fault shown by a failing
 case, and the specification carries the fix. Cases C1 to C3 come from a
-second review of the plan. The last column names the test or run that must
-show the fix. None of these runs has been made yet.
+second review of the plan. The last column names the test or run that covers
+the fix. The testbench runs named there (all ten top runs and the four
+partition runs) pass in Verilator and in the simulator. The layout runs and
+the project's own checks, which cover R3 and R9 to R12 and part of C2, have
+not yet been run at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +29,8 @@ show the fix. None of these runs has been made yet.
        stage and the gearbox writes its buffer straight from the scaler.
        Word 1 is on the pins at 80 to 83. The bound is checked on every
        sample of the first entry in the worst phase.
-     - workload run, ``latency_cycles`` over all four start phases, goal
-       ``bench_latency_cycles``
+     - top bench ``workload`` run, ``latency_cycles`` over all four start
+       phases, 83 against 84 (goal ``bench_latency_cycles``), passes
    * - R2
      - Scale and offsets switched at the top at a block boundary, but a new
        offset reached the delay line with row 61 of the previous block, so
@@ -35,7 +38,8 @@ show the fix. None of these runs has been made yet.
      - serious
      - The partition takes the settings with ``row_first`` and carries them
        with row 0.
-     - random-settings run, every block bit-exact with one setting
+     - top bench ``settings`` run, every block bit-exact with one setting,
+       passes
    * - R3
      - With every tree at its insertion limit, the read register and channel
        input register were 245 ps apart and the staging and word registers
@@ -43,14 +47,16 @@ show the fix. None of these runs has been made yet.
      - serious
      - The insertion delays are upper limits. Every tree lands near 320 to
        330 ps, and clk_dac is never later than the staging register.
-     - own skew and insertion script on both routed levels, flat, SS and FF
+     - own clock skew and insertion delay checks on both routed levels,
+       flat, SS and FF, not yet run at sign-off
    * - R4
      - Partition counters released by ``tx_rst`` started D cycles after the
        top counter, so every clk_dac rose at top phase 2.
      - minor
      - Each partition loads (4-D) mod 4 = 2 while ``word_sync`` is high,
        with D = 2.
-     - divider-phase simulation after power-up and every resync write
+     - top bench ``dividers`` run, after power-up and after resync writes
+       in every phase, passes
    * - R5
      - A tx reset stopped clk_cfg and clk_dac. A cfg reset during it could
        not clear the AXI ready flops, so the bridge completed a handshake
@@ -61,9 +67,10 @@ show the fix. None of these runs has been made yet.
        under both. AXI ready and valid are gated by the synchronized cfg
        reset. The forwarded clock starts after the word register holds an
        idle word.
-     - reset runs (each alone in mid-traffic with an AXI write open, both
-       together, an access in the first cycle after each), first word at the
-       DAC after a hold
+     - top bench ``reset_tx``, ``reset_cfg`` and ``reset_both`` runs (each
+       alone in mid-traffic with an AXI write open, both together, an access
+       in the first cycle after each, first word at the DAC after a hold),
+       pass
    * - R6
      - An early ``in_start`` with the write set chosen per block overwrote the
        set still being read, for 24 cycles of reads and writes on the same
@@ -72,8 +79,9 @@ show the fix. None of these runs has been made yet.
      - The set toggles only on a block's 64th entry. An early start restarts
        the same set at address 0 and sets EARLY_START. Entries past the 64th
        are dropped and flagged.
-     - framing run (early, late and missing starts), bench assertion that no
-       bank is read and written in one cycle
+     - top bench ``framing`` run (early, late and missing starts), and the
+       corner-turn assertions ``no_read_during_write`` and
+       ``open_block_not_read`` in the RTL, checked in every run, pass
    * - R7
      - A 4-bit offset field at a depth of 8 let software select tap 12 of an
        8-sample history, unknown in the RTL and another sample in the
@@ -82,14 +90,15 @@ show the fix. None of these runs has been made yet.
      - Offsets run from 0 to ``DELAY_DEPTH``-1, set in one package for both
        levels. The register file clamps and reads back the clamped value,
        and the partition saturates.
-     - random-settings run with values above the range, read-back and output
-       checked
+     - top bench ``settings`` run with values above the range on full and
+       partial writes, read-back and output checked, passes
    * - R8
      - After scan shift the divider counters kept scanned values, and two
        word clocks ran 1.78 ns apart until a reset.
      - minor
      - Both resets are required after shift, as at power-up.
-     - divider-phase simulation of shift, both resets and functional mode
+     - top bench ``dividers`` run, scan shift followed by both resets and
+       functional mode, passes
    * - R9
      - The partition outline came from the synthesized area before the scan
        swap and the tree. 4,760 um2 in 7,589 um2 is 62.7%, over the 56%
@@ -98,7 +107,8 @@ show the fix. None of these runs has been made yet.
      - The outline is sized from the synthesized area plus the scan swap
        plus 10% for tree and repair, and 56% holds on the final placed
        partition.
-     - CI floorplan check, utilization of every partition run
+     - CI floorplan check and own partition area check on every partition
+       run, not yet run at sign-off
    * - R10
      - Solid M7 reservation bands over the partitions kept via stacks off
        them, so each M6 strap was fed from one end over 70 um, about 4.1%
@@ -106,7 +116,8 @@ show the fix. None of these runs has been made yet.
      - serious
      - The reserved third is spread over the whole width as narrow bands
        between via columns.
-     - static IR of the top in sign-off, own check of the M7 blockage share
+     - static IR of the top in sign-off, CI floorplan check of the M7
+       blockage share, not yet run at sign-off
    * - R11
      - The SRAM clock advance of 60 ps shrinks to about 30 ps at FF, so a
        write register beside the SRAMs met the 50 ps hold by 1 ps before OCV
@@ -114,7 +125,8 @@ show the fix. None of these runs has been made yet.
      - minor
      - No write register. The write data gets its hold from the wire, and
        the addresses and controls get budgeted delay cells.
-     - hold at FF in the top's sign-off timing, flat timing run
+     - hold at FF in the top's sign-off timing, own flat timing check, not
+       yet run at sign-off
    * - R12
      - The 60/40 split of the top-to-partition path counted from the early
        partition pin clock, leaving about 273 ps for a 420 um route that
@@ -122,7 +134,8 @@ show the fix. None of these runs has been made yet.
      - minor
      - The read registers stand beside the partition they feed, and the
        split counts from the partition's mean clock arrival.
-     - flat timing at SS with the partitions' netlists and parasitics
+     - own flat timing check at SS with the partitions' netlists and
+       parasitics, not yet run at sign-off
    * - C1
      - Idle words inserted after the skew delay lines let a gap split a block
        differently on each sub-lane. With offset 5 on sub-lane 1, five
@@ -130,8 +143,8 @@ show the fix. None of these runs has been made yet.
      - serious
      - The offset is applied at word formation, from the history of the
        previous undelayed word, and changes only at a block's first word.
-     - directed run with a gap and offset 5 on sub-lane 1, and offset changes
-       on back-to-back blocks
+     - top bench ``gaps`` run, which replays the gaps test case (a gap after
+       blocks with offset 5 on sub-lane 1) exactly, passes
    * - C2
      - The asynchronous assertion of a reset reached synchronous-reset flops
        and the dividers without synchronization, so they could see it at
@@ -140,13 +153,15 @@ show the fix. None of these runs has been made yet.
      - One ordinary flop follows each reset synchronizer, and every
        synchronous reset uses it. The AXI outputs are gated by both the
        synchronizer and that flop.
-     - reset runs, sign-off crossing check, timed reset assertion in the
-       constraints
+     - top bench ``reset_tx``, ``reset_cfg`` and ``reset_both`` runs, which
+       pass, and the own four-state reset check (reset X), the sign-off
+       crossing check and the timed reset assertion in the constraints, not
+       yet run at sign-off
    * - C3
      - A resync corrected a partition's divider, but its words stayed one
        word behind the other channels.
      - serious
      - A partition whose counter is changed by the load flushes its gearbox
        and sends idle words until the next block.
-     - directed resync run with one partition forced out of phase,
-       divider-phase simulation
+     - partition bench ``flush`` run, with ``word_sync`` in each wrong phase
+       while blocks are in flight, passes

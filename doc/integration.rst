@@ -2,10 +2,10 @@
 Integration notes
 ===================
 
-The serializer is delivered as one hard macro, ``dac_serializer``, about 362
-by 545 um (planned), to be placed beside the four DAC macros with its east
-edge toward them. It contains the sixteen corner-turn SRAMs and four copies of
-the channel partition ``dac_channel``, which abut its east edge. The shaper
+The serializer is delivered as one hard macro, ``dac_serializer``, 365.47 by
+546.48 um (first synthesis), to be placed beside the four DAC macros with its
+east edge toward them. It contains the sixteen corner-turn SRAMs and four
+copies of the channel partition ``dac_channel``, stacked along its east edge. The shaper
 and the management bridge connect on the west edge. The ports and registers
 are specified in the interface specification, and the design in the
 specification.
@@ -86,8 +86,8 @@ order.
 Top east edge
 -------------
 
-Partition n (``u_channel0`` south to ``u_channel3`` north) abuts the east
-edge, and each port of ``dac<n>_data`` and ``dac<n>_clk`` lies on the same
+Partition n (``u_channel0`` south to ``u_channel3`` north) stands 0.864 um
+inside the east edge, with 10.8 um channels between partitions, and each port of ``dac<n>_data`` and ``dac<n>_clk`` lies on the same
 M4 track as the partition pin that drives it. The order within each group is
 that of the partition's east edge.
 

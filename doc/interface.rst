@@ -135,8 +135,8 @@ Top ports
      -
      - forwarded word clocks, 281.25 MHz
 
-The AXI4-Lite protection signals are not implemented, and the bridge leaves
-them unconnected.
+The AXI4-Lite protection signals (AWPROT and ARPROT) are not implemented,
+and the bridge leaves them unconnected.
 
 .. list-table:: Port budgets of the top
    :header-rows: 1
@@ -221,7 +221,8 @@ Partition ports
      - forwarded word clock, straight onto ``dac<n>_clk``
 
 Every input is clocked by clk_tx. The top sends the 64 rows of a block in 64
-consecutive cycles with ``row_first`` on row 0, and the partition counts rows
+consecutive cycles with ``row_first`` on row 0, and two ``row_first`` are at
+least 64 cycles apart. The partition relies on both rules and counts rows
 from ``row_first``. ``cfg_scale`` and ``cfg_offset`` are valid in every cycle
 and are taken only with ``row_first``. An offset above ``DELAY_DEPTH``-1 is
 saturated to ``DELAY_DEPTH``-1, although the top never sends one.
@@ -324,6 +325,12 @@ rule and the offsets are given in the specification (sections Gearbox and
 Skew delay at word formation). The four channels send the words of one block in the
 same slots.
 
+When the offset of a sub-lane changes between two blocks that follow each
+other with no idle word between them, that sub-lane drops (smaller offset) or
+repeats (larger offset) as many samples as the change, at the block boundary.
+With at least one idle word between the blocks, no sample is dropped or
+repeated.
+
 The forwarded clock ``dac<n>_clk`` rises at each edge where the phase becomes
 3, one core cycle before the word changes. The DAC takes each word at the
 next rising edge of ``dac<n>_clk``, three core cycles after the word
@@ -337,16 +344,22 @@ Latency
 The latency of a block is counted from cycle 0, the cycle in which its first
 entry is on the input pins, to the edge after which the last sample of that
 entry is on ``dac<n>_data``. Every sample of the entry counts, so the figure
-is set by word 1 of the block. It is measured with all offsets at zero, for a
-block sent in 64 consecutive cycles, and the worst of the four phases of
-cycle 0 is taken. The specification's bound is 84. Cycles without an entry
-inside a block add to the latency.
+is set by word 1 of the block. The specification's bound of 84 is defined for
+a block whose 64 entries arrive in 64 consecutive cycles with all offsets at
+zero, taking the worst of the four phases of cycle 0.
+
+Cycles without an entry inside a block add to the latency. The first block of
+the gaps case in the test cases takes 91 cycles. An offset moves a sample at
+most 5 positions later at the current depth, which keeps every sample of the
+first entry in its word, so offsets do not change the latency. The blocks of
+the settings case, with random offsets, take 80 to 83 cycles.
 
 Registers
 =========
 
 The register file is an AXI4-Lite slave on clk_cfg with an 8-bit byte address
-and 32-bit data. The two low address bits are ignored.
+and 32-bit data. The two low address bits are ignored, so an unaligned
+address reaches the register of the word that contains it (0x05 is CONTROL).
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +399,7 @@ and 32-bit data. The two low address bits are ignored.
      - RO
      - 4:0
      - ``DELAY_DEPTH``
-     - 8 (planned)
+     - 6
    * - 0x10+4c
      - CHANNEL0 to CHANNEL3
      - RW
@@ -408,7 +421,8 @@ OFFSET2 and OFFSET3. CONTROL and STATUS act only when strobe 0 is set.
 CHANNEL<c> drives ``u_channel<c>``, whose words leave on ``dac<c>_data``.
 SCALE goes to ``cfg_scale`` and OFFSETp to ``cfg_offset`` bits 4p+3 to 4p. An
 offset written above ``DELAY_DEPTH``-1 is stored as ``DELAY_DEPTH``-1 and
-reads back as such (12 is stored as 7 at a depth of 8).
+reads back as such. At the depth of 6 the offsets run from 0 to 5, and a
+written 12 is stored and read back as 5.
 
 Handshake
 ---------
@@ -427,13 +441,16 @@ and valid outputs are gated low during a cfg reset (Resets).
 Configuration and status timing
 -------------------------------
 
-A configuration write reaches the partitions through clk_tx copies that are
-refreshed every cycle. A block takes the values present when the channel
-input register takes its ``row_first``, which is edge L+4, where L is the
-edge at which the input register takes the block's 64th entry. A write whose
-handshake edge is at or before L applies to that block. A write whose
-handshake edge is after L+4 applies to the next block. A write in between
-applies to one of the two, whole and in every partition alike.
+A configuration write reaches the partitions through ``config_shadow``, a
+clk_tx copy of the registers that is refreshed at every core edge. A
+partition captures a block's scale and offsets at the edge at which its input
+register takes the block's ``row_first``. That is edge L+4, where L is the
+edge at which the top's input register takes the block's 64th entry. In the
+convention of the test cases it is edge last_entry + 5, with last_entry the
+stimulus cycle of that entry. A write applies to the block only if it has
+passed through ``config_shadow`` before that edge, that is, if its handshake
+edge is at or before L+2. A later write applies from the next block on.
+Either way it applies whole and in every partition alike.
 
 A status event is the input register taking an entry that sets a STATUS bit
 under the framing rules. The bit is set at one of the first four clk_cfg
@@ -502,9 +519,11 @@ with ``cfg_rst_n``. A status event while the cfg reset is active is not
 recorded.
 
 While both resets are asserted, clk_cfg stops, and k' counts the clk_cfg edges
-after it restarts. When the hold ends, ``dac<n>_clk`` gives its first rising
-edge three core cycles after the first word-register edge, and the first word
-that the DAC takes is an idle word. What the DAC takes just before the clocks
+after it restarts. When the hold ends, the word register first takes a word
+at the first edge where the phase becomes 0. ``dac<n>_clk`` stays low at that
+edge and gives its first rising edge at the next edge where the phase
+becomes 3, three core cycles later, so the first word that the DAC takes is
+an idle word. What the DAC takes just before the clocks
 stop is not specified. After scan shift both resets must be applied, as at
 power-up.
 
@@ -517,16 +536,29 @@ Resync
 ======
 
 A write of 1 to CONTROL.RESYNC makes the top raise ``word_sync`` for one
-cycle with phase 0, within 8 core cycles of the handshake edge. Every
-partition loads its word phase at the edge where the top phase becomes 2.
+cycle with phase 0. Let H be the handshake edge of the write. ``word_sync``
+rises at edge H+4 if the phase becomes 0 at H, and at edge H+6 if it becomes
+2. Every partition loads its word phase two edges later, at the edge where
+the top phase becomes 2 (the load edge). A RESYNC written while the tx reset
+is active is dropped, and so is one still pending when either reset is
+asserted.
 
 A partition already in phase keeps every port as it was. A partition out of
 phase (only possible after a fault, or after scan shift without the required
-resets) is corrected at that edge. Its ``dac_clk`` is in phase with the
+resets) is corrected at the load edge. Its ``dac_clk`` is in phase with the
 others from then on, and no level of its clocks is shorter than one core
-cycle. It sends idle words until the first word of the next block whose
-``row_first`` reaches it after the load, and that block leaves in the same
-word slots as on the other channels. The flush leaves the tail as it is.
+cycle. The same edge flushes its gearbox. Let E be the edge at which the
+partition's input register takes a block's ``row_first``, so that row 0
+reaches the gearbox input at E+3:
+
+* A block with E+3 before the load edge loses every sample not yet staged.
+* A block with E+3 at the load edge is dropped whole.
+* The first block with E+3 after the load edge is sent, in the same word
+  slots as on the other channels.
+
+Idle words are sent in between. The flush leaves the overlap tail, the delay
+history and the active offsets as they are. Dropped rows still pass the
+overlap-add, so the tail is that of the last block received.
 
 Requests that meet
 ==================

@@ -31,16 +31,19 @@ Levels and units
      - module
      - instances
      - planned cells
+     - synthesized cells
      - routing layers
    * - top
      - ``dac_serializer``
      - one
      - 19,000 and 16 SRAMs
+     - 17,693 and 16 SRAMs (first synthesis)
      - M1 to M7, one third of M7 reserved
    * - partition
      - ``dac_channel``
      - ``u_channel0`` to ``u_channel3`` (XI, XQ, YI, YQ)
      - 25,000 each
+     - 29,979 each (run r01)
      - M1 to M5
 
 The partition is hardened once and placed four times. It takes no parameter
@@ -71,6 +74,9 @@ override, so it has one set of views.
      - ``clock_generator``
      - phase counter, /2 divider, root clock mux, reset synchronizers
    * - partition
+     - ``channel_input``
+     - input register, row count, capture of the block's settings
+   * - partition
      - ``read_rotator``
      - rotates the eight bank groups back to time order
    * - partition
@@ -81,7 +87,10 @@ override, so it has one set of views.
      - power-of-two scaling, rounding and clipping to 8-bit codes
    * - partition
      - ``gearbox``
-     - packs rows into 31-sample sub-lane words and applies the skew offsets
+     - packs rows into 31-sample sub-lane words, flush
+   * - partition
+     - ``skew_delay_line``
+     - skew offsets at word formation, word staging register
    * - partition
      - ``word_clock``
      - /4 divider, forwarded-clock divider, scan bypass
@@ -93,9 +102,10 @@ SRAMs, clock muxes and synchronizers are instantiated only through the
 wrappers ``sram_bank``, ``clock_mux`` and ``reset_sync``. No clock gate is
 used, because the tree builder balances gated branches poorly and the skew
 budget below has little room. ``DELAY_DEPTH`` is the sizing parameter of the
-skew offsets (8 planned, 4 to 16 allowed). It is set once after the first
-synthesis to bring the partition nearest 25,000 cells, in the package
-``dac_pkg`` that both levels compile, so the register file knows it too.
+skew offsets. The specification allows 4 to 16, and the value is the one that
+brought the partition nearest 25,000 cells in trial synthesis. That is 6
+(run r01, see Size). It is set only in the package ``dac_pkg``, which both
+levels compile, so the register file and the partition always agree on it.
 
 Data organization
 =================
@@ -160,8 +170,10 @@ of S at L+65. The argument covers every input sequence:
 
 Reads of two blocks do not overlap either, because S completes at L, at least
 64 edges after S' completed, and the read of S' ends one edge before the read
-of S starts. The top-level testbench asserts in every cycle that no bank is
-read and written.
+of S starts. The rows of one block therefore reach a partition in 64
+consecutive cycles, and two blocks start at least 64 cycles apart. The
+corner-turn asserts in every cycle that no set is read and written, and
+every bench run checks it (Verification).
 
 Partition datapath
 ==================
@@ -185,7 +197,9 @@ Gearbox
 Each sub-lane has its own buffer, and the four work in lock step. A row
 writes 8 samples a sub-lane into the buffer at edge 71+r (see Pipeline and
 latency). At every edge where the word phase becomes 3, one word is staged.
-The take rule is:
+The gearbox relies on two properties of its input, both of which the
+corner-turn guarantees: the 64 rows of a block arrive in 64 consecutive
+cycles, and two blocks start at least 64 cycles apart. The take rule is:
 
 * If the buffer held at least 31 samples before that edge and the partition
   is not flushing, the oldest 31 samples leave as the undelayed word.
@@ -209,16 +223,22 @@ block leaves at e0+60, at most edge 138, and the next block cannot stage its
 first word before edge 139, so every block is timed as if it were alone. Idle
 words appear only between blocks.
 
-The capacity follows from the worst word phase. The row written at the
-staging edge must fit beside the 31 samples still being taken, so the buffer
-must hold the count before a staging edge plus 8. That count grows by one
-sample a word and is largest at the last staging edge that also writes a
-row. In the worst phase (e0 = 78) this is word 13 at edge 130, with 69
-samples held and row 59 written, so 77 samples a sub-lane. The other phases
-need 54, 62 and 69. Where two blocks overlap in the buffer (last word of one,
-first rows of the next) it holds at most 31 + 24 + 8 = 63. The buffer
-therefore holds 77 samples a sub-lane (2,464 flops in all), and the
-partition testbench asserts that it never overflows.
+The capacity follows from the worst word phase. A row written at a staging
+edge takes the place of the word that leaves at that edge, so the buffer must
+hold the largest count just before a staging edge. That count grows by one
+sample a word while rows arrive and falls by 31 a word after the last row.
+In the worst phase (e0 = 78) it peaks at 69 samples, before word 13 at edge
+130. The other phases need 46, 54 and 62. Where two blocks overlap in the
+buffer (last word of one, first rows of the next) it holds at most
+31 + 24 = 55.
+
+Each sub-lane buffer is therefore built as two 31-sample word slots and a
+7-sample spill for the part of a row that overruns the second slot, 69
+samples in all (552 flops a sub-lane, 2,208 a partition). An earlier sizing
+of 77 samples added the incoming row on top of the samples held, which is
+not needed because the row and the leaving word share the edge. The gearbox
+carries an assertion that no row is written into a full buffer, which every
+bench run checks.
 
 Skew delay at word formation
 ----------------------------
@@ -250,8 +270,9 @@ but that word carries its last o_new samples:
   word is idle, so only the number of zero codes between the blocks changes
   and no sample of either block is dropped or repeated.
 
-Offsets run from 0 to ``DELAY_DEPTH``-1 (the clamping rules are in the
-interface specification, Registers).
+Offsets run from 0 to ``DELAY_DEPTH``-1, which is 0 to 5 sub-lane samples
+at the current depth of 6. The clamping rules are in the interface
+specification (Registers).
 
 Pipeline and latency
 ====================
@@ -337,7 +358,7 @@ e0:
 The worst case is 83 against the bound of 84, a margin of one cycle. A stage
 added for timing must be paid for elsewhere in this table. The testbench
 reports the worst case as ``latency_cycles`` and checks it as the goal
-``bench_latency_cycles``.
+``bench_latency_cycles``. The workload run measures 83.
 
 Clocks
 ======
@@ -447,29 +468,41 @@ with 2 every cycle, so clk_dac is low. Every clock but clk_tx then stops low.
 When the hold ends, the top keeps ``word_sync`` high up to and including the
 first cycle with phase 0, and then low. The partition counters are loaded
 with 2 up to the first cycle with top phase 2 and count in step with the top
-from then on. ``forward_enable`` is set again when clk_dac first rises, and
-the forwarded word clock gives its first rising edge at the next edge where
-the phase becomes 3, three core cycles after the first word-register edge. By
-then the word register holds an idle word (the tx reset has cleared the
-staging register), so the DAC does not sample an unknown word. A single-cycle ``word_sync`` never clears ``forward_enable``. The loads
-at the end of a hold also meet the flush rule below, which discards nothing
-because the tx reset has already emptied the datapath.
+from then on. ``forward_enable`` is set again at the first edge where clk_dac
+rises, which is the first word-register edge. The forwarded-clock divider
+reads the registered ``forward_enable``, as it stood before each edge, so it
+stays low at that edge. Its first rising edge comes at the next edge where
+the phase becomes 3, three core cycles after the first word-register edge,
+and it gives no pulse before that. The word
+register then holds an idle word, because the staging edge just before the
+first word-register edge stages from a gearbox and a delay history that the
+tx reset has cleared. A single-cycle ``word_sync`` never clears
+``forward_enable``. The loads at the end of a hold also meet the flush rule
+below, which discards nothing because the tx reset has already emptied the
+datapath.
 
 Resync and flush
 ----------------
 
 A write of 1 to CONTROL.RESYNC makes the top raise ``word_sync`` for one
-cycle with phase 0, a few cycles after the write. A partition whose
+cycle with phase 0, shortly after the write (the exact delay is in the
+interface specification, Resync). A partition whose
 counter is already in phase loads the value it would have reached anyway, so
 a resync in normal operation changes nothing at any port. The /2 divider
 follows the top counter in every cycle and needs no reload.
 
 A partition whose counter is changed by the load also flushes (case C3 of
-the design review). Its gearbox is emptied, rows are discarded until the next
-``row_first``, and idle words are sent meanwhile. The next block then leaves
-word-aligned with the other channels. Without the flush, the corrected
-partition would keep its words one word behind the others. The visible
-outcome is listed in the interface specification (Requests that meet).
+the design review). At the load edge its gearbox is emptied, and from that
+edge rows are discarded at the gearbox input until the next ``row_first``.
+A ``row_first`` that reaches the gearbox input at the load edge itself is
+discarded with its block, and rows are accepted again from the following
+``row_first``. Idle words are sent meanwhile. The flush does not touch the
+overlap tail, the delay history or the active offsets. Discarded rows still
+pass the overlap-add, so the tail is that of the last block received, as
+after any block. The next accepted block then leaves word-aligned with the
+other channels. Without the flush, the corrected partition would keep its
+words one word behind the others. The visible outcome is listed in the
+interface specification (Resync).
 
 Resets and modes
 ================
@@ -530,8 +563,9 @@ in the constraints:
   clk_tx. The word register takes only the clk_tx edge where clk_dac rises,
   three core cycles before the forwarded edge that samples the word, so that
   arc gets a multicycle of 3. The partition times the same path against
-  clk_dac and clk_dac_out without an exception, and the divider-phase
-  simulation proves the phase.
+  clk_dac and clk_dac_out without an exception. The divider-phase
+  simulation proves the phase, and a testbench assertion checks the word
+  timing at the ports (Verification).
 
 Any later multicycle or false path inside one clock needs a proof or a
 testbench assertion as well as a written reason.
@@ -550,9 +584,10 @@ an estimate.
 Floorplan
 =========
 
-Data flows west to east at both levels. All sizes below rest on the planned
-cell counts and are planned figures. The first synthesis replaces them, and
-the run that makes them is then named beside them.
+Data flows west to east at both levels. The outlines below come from the
+first synthesis of each level. The floorplan script recomputes the partition
+outline from the synthesized netlist at every run, and the top width follows
+from it. The remaining sizes are planned.
 
 Top
 ---
@@ -583,14 +618,15 @@ Top
      - read registers beside each partition, ``config_shadow``, clk_tx
        branches to the partitions
    * - partition stack
-     - 75
-     - four partitions, 10 um channels between them
+     - 78.19
+     - four partitions, 10.8 um channels between them
 
-The planned outline is 362 by 545 um. The width is the sum of the regions
-(361.5 um). The height is set by the partition stack, four partitions of
-125.28 um (464 rows of 0.27 um) with three 10 um channels (531.1 um in all)
-and about 7 um at each end. The channels stay within the specification's
-12 um.
+The outline is 365.47 by 546.48 um (first synthesis). The width is the sum
+of the regions west of the stack (286.5 um), the partition width and a
+0.864 um clearance to the east edge, rounded to the 0.432 um macro grid. The
+height is set by the partition stack, four partitions of 125.28 um (464 rows
+of 0.27 um) with three channels of 10.8 um (533.52 um in all), centred with
+6.48 um at each end. The channels stay within the specification's 12 um.
 
 Bank k of both sets sits in row k of its column, 46.8 um high, so one rotator
 output drives both banks of a pair and the set select takes both read ports
@@ -636,30 +672,35 @@ Partition
 The partition outline is sized so that the final placed partition stands at
 the specification's 56% utilization. Synthesis maps plain flops, so the area
 grows by the scan swap (SDFHx1 at 1.350 by 0.27 um in place of DFFHQNx1 at
-1.080 by 0.27 um, 0.0729 um2 a flop) and by the clock tree and repair
-buffers, taken as 10% of the rest. The flow computes the width from the
-synthesized netlist by the same rule. With the planned counts:
+1.080 by 0.27 um, 0.0729 um2 a flop), by the clock tree and repair buffers,
+taken as 10% of the rest, and by the tap and end cells. The core height is
+fixed at 124.2 um by the stack at the top, so the width takes the change.
+The floorplan applies this rule to each synthesized netlist. The first
+synthesis, at a ``DELAY_DEPTH`` of 8, gave:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - um2
-   * - 25,000 cells at about 0.17 um2
-     - 4,250
-   * - scan swap, about 7,000 flops at 0.0729 um2
-     - 511
-   * - tree and repair, 10% of 4,761
-     - 476
+   * - synthesized cells
+     - 4,233
+   * - scan swap, 6,873 flops at 0.0729 um2
+     - 501
+   * - tree and repair, 10% of 4,734
+     - 473
+   * - tap and end cells, about 1,600
+     - 47
    * - placed cells
-     - 5,237
-   * - outline at 56%
-     - 9,352
-   * - planned outline, 75 by 125.28 um
-     - 9,396 (55.7%)
+     - 5,255
+   * - core at 56%, 124.2 um high
+     - 9,384, so about 75.56 um wide
+   * - core on the 0.432 um grid, 75.6 by 124.2 um
+     - 9,390 (56.0%)
 
-The height of 125.28 um is fixed by the stack at the top, so the width takes
-the change when the synthesized area is known.
+With margins of 1.296 um east and west and 0.54 um north and south, the die
+is 78.19 by 125.28 um. At the chosen depth of 6 the synthesized area is
+smaller (4,189.1 um2, run r01), so the recomputed outline is no wider.
 
 Inside a partition the data also flows west to east, from the input register
 through rotation, overlap-add, scaling and the gearbox buffer to the staging
@@ -700,12 +741,12 @@ needs at the smallest spacing.
      - 2,048 and 186
      - 0.192
      - 428.9
-     - 545
+     - 546.48
    * - top east (four partitions, on the partition pin tracks)
      - 3,972
      - 0.096
      - 381.3
-     - 545
+     - 546.48
 
 At the smallest practical spacing of two tracks, the 2,234 M4 pins of the
 top west edge would need 214.5 um. The four-track spacing is used instead, so
@@ -864,8 +905,8 @@ power-up.
 Size
 ====
 
-The partition flops follow from the datapath. The figures are planned, at a
-``DELAY_DEPTH`` of 8.
+The partition flops follow from the datapath. The table counts them at the
+chosen ``DELAY_DEPTH`` of 6.
 
 .. list-table::
    :header-rows: 1
@@ -880,23 +921,32 @@ The partition flops follow from the datapath. The figures are planned, at a
      - 1,024
    * - codes (32 of 8 bits)
      - 256
-   * - gearbox buffer (4 sub-lanes of 77 samples of 8 bits)
-     - 2,464
-   * - offset history (4 sub-lanes of 7 samples of 8 bits)
-     - 224
+   * - gearbox buffer (4 sub-lanes of 69 samples of 8 bits)
+     - 2,208
+   * - offset history (4 sub-lanes of 5 samples of 8 bits)
+     - 160
    * - word staging
      - 992
    * - word register
      - 992
    * - total, before counters and control
-     - 7,035
+     - 6,715
 
-The skew offsets select each of the 992 staged bits from ``DELAY_DEPTH``
-sources, so the offset multiplexers and history grow linearly with
-``DELAY_DEPTH``, which is why that parameter sizes the partition. The top has
-about 4,700 flops (input and read registers, shadows, register file) and
-about 14,000 logic cells (rotator, set select, control, repeaters), both
-planned.
+Trial synthesis of the partition at depths from 4 to 16 gave 29,979 to
+32,796 cells (run r01), all above the estimate of 25,000. Depth 6 came
+nearest, with 29,979 cells, 20% over the estimate. The estimate had the
+offset selection growing with the depth, but a ``DELAY_DEPTH``:1 selection
+of each staged bit maps to a few AND-OR cells whatever the depth, so the
+depth moves the count little. Most of the partition is elsewhere, in about
+6,800 flops, about 3,600 inverters behind flops that have only an inverted
+output, and the arithmetic of the read rotation, overlap-add and scaling.
+No function was cut or added to bring the count nearer the estimate, so the
+partition stays above it.
+
+The first synthesis of the top gave 17,713 cells, including the 16 SRAMs and
+the four partition instances, so 17,693 standard cells, with 4,486 flops
+(input and read registers, shadows, register file). The estimate was 19,000
+cells and about 4,700 flops. That synthesis has no run record yet.
 
 Verification
 ============
@@ -910,64 +960,133 @@ Benches
 
 The top-level testbench is self-checking and written from this specification
 by someone other than the RTL's author. It runs in Verilator and in the
-simulator, with at most twelve runs that take under 40 seconds together. The
-partition has a bench of its own, used for its mutants. The top-level runs
-must cover:
+simulator. Every run checks every word of every channel, against the
+expected words where it replays a test case and against the bench's own model
+of this specification elsewhere. A replayed case also has its latency figures
+checked. The ten runs, selected with ``+test=NAME``, are:
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - checks
-   * - sustained workload
-     - back-to-back blocks in all four start phases, every word bit-exact,
-       ``cycles_per_block``, ``samples_per_block`` and ``latency_cycles``,
+     - content
+   * - ``workload``
+     - the workload case, then blocks in any start phase not yet seen;
+       reports ``cycles_per_block``, ``samples_per_block`` and
+       ``latency_cycles`` (goal ``bench_latency_cycles``) and gives the
        activity for power
-   * - random settings
-     - scale and offsets per block, values above the range (clamping and
-       read-back), one setting a block (finding R2)
-   * - framing and gaps
-     - early, late and missing ``in_start``, entries past the 64th, gaps in
-       and between blocks, STATUS bits, no set read and written in a cycle
-   * - offsets at block boundaries
-     - a gap with offset 5 on sub-lane 1 (case C1), offset changes on
-       back-to-back blocks (samples dropped or repeated as specified)
-   * - tx reset alone
-     - in mid-traffic with an AXI write open, first entry accepted at edge
-       k+3, idle words during the reset
-   * - cfg reset alone
-     - in mid-traffic with an AXI write open, first handshake, defaults taken
-       at the next block
-   * - both resets
-     - clocks stop low, first forwarded edge after an idle word
-   * - resync
-     - in phase (no change at any port) and with one partition forced out
-       of phase (flush, case C3)
-   * - AXI collisions
-     - read and write of one register on one edge, write-1-to-clear against
-       a new event, byte strobes, unmapped addresses
-   * - divider phase
-     - all five dividers in phase after power-up, after every resync write,
-       and after shift followed by both resets
+   * - ``settings``
+     - the settings case, offsets above the range on full and partial writes
+       with read-back, and settings written while the previous block is in
+       flight
+   * - ``gaps``
+     - the gaps case (pauses inside and between blocks, offset 5 on sub-lane
+       1 across a gap), then sixteen blocks with gaps of 0 to 220 cycles and
+       settings changed between them
+   * - ``framing``
+     - the framing case, an early start while the previous block is read,
+       entries past the 64th, a block without its start, single status
+       events in every phase and write-1-to-clear with byte strobes
+   * - ``reset_tx``
+     - tx reset in mid-traffic with an AXI write open, a RESYNC written
+       during the reset, entries ignored, first entry accepted at edge k+3
+   * - ``reset_cfg``
+     - cfg reset in mid-traffic with a write and a read open, AXI outputs low
+       from the assertion, first handshakes after release, defaults
+   * - ``reset_both``
+     - both resets in mid-traffic, clocks held, first handshake and first
+       entry after release, every forwarded clock restarting after an idle
+       word
+   * - ``resync``
+     - RESYNC writes in traffic with all partitions in phase, with varied
+       data and strobes, and no change at any port
+   * - ``axi``
+     - identification and defaults, read-only and unmapped addresses, byte
+       strobes, a read and a write of one register on one edge, back-to-back
+       accesses and responses held back by the master
+   * - ``dividers``
+     - all five dividers in phase and the four channels equal after
+       power-up, after each reset alone, after resync writes in every phase,
+       after scan shift followed by both resets, and after both resets
+       released in either order
 
-Own scripts
------------
+The bench also asserts, for each channel, that while the forwarded clock
+runs the word on ``dac<n>_data`` changes only at the core edge that follows
+a rising edge of ``dac<n>_clk``. This assertion backs the multicycle of 3 on
+the top's word buses (Constraints). The one change it allows with the clock
+stopped is the idle word taken after a hold. The corner-turn carries two
+assertions in the RTL, checked in every run: ``no_read_during_write``, that
+no set is read and written in one cycle, and ``open_block_not_read``, that no
+read is issued to a set that holds an open block.
 
-The project's own scripts cover what the sign-off command does not measure:
+The partition has a bench of its own, used for its mutants, with four runs:
 
-* a scan shift simulation through every chain of both levels
-* a short four-state simulation in which no control output is unknown after
-  reset
-* flat timing across the levels at the slow and fast corners, with each
-  level's netlist and parasitics
-* clock skew at crossing pairs across the levels, insertion delay, and the
-  spread of the four forwarded word clocks at both corners
-* the SLVT share (at most 35% of cells) and the partition utilization
-* a CI check of the placed design and flow settings against the floorplan and
-  scan rules (utilization, keep-outs, pin sides, macro orientation, chains,
-  routing layers, the M7 blockage share)
+.. list-table::
+   :header-rows: 1
 
-Each such script is seen to fail once on a bad input before it is trusted.
+   * - run
+     - content
+   * - ``workload``
+     - 38 blocks with random scale and offsets, gaps of 0 to 90 cycles, and
+       offsets at and above ``DELAY_DEPTH``-1
+   * - ``sync``
+     - in-phase ``word_sync`` pulses in traffic, holds of several lengths
+       with ``tx_rst``, and the word clock in test mode
+   * - ``flush``
+     - ``word_sync`` pulses in each wrong phase while blocks are in flight,
+       then one back into phase, four flushes in all (case C3)
+   * - ``reset``
+     - ``tx_rst`` with rows in flight and with a partial word in the
+       gearbox, then blocks that start from a zero tail, history and offset
+
+All ten top runs and all four partition runs pass in Verilator and in the
+simulator at the time of writing.
+
+Own checks
+----------
+
+The project's own checks cover what the sign-off command does not measure.
+``make checks`` runs them all on the final databases of both levels and
+fails when any of them fails or does not run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - measures
+   * - flat timing
+     - setup at the slow corner and hold at both corners across the levels,
+       in both modes, with each level's netlist and parasitics
+   * - clock skew
+     - skew within each partition and at every crossing flop pair across
+       the levels, slow and fast corners
+   * - insertion delay
+     - insertion delay of every clock at the slow corner
+   * - word clocks
+     - spread of the four forwarded word clocks at the top ports, slow and
+       fast corners
+   * - SLVT share
+     - SLVT cells at most 35% of the standard cells of each level
+   * - partition area
+     - utilization of the placed partition and the width of the channels
+       between partitions
+   * - dividers
+     - the ``dividers`` run of the top bench, four-state in the simulator
+       and two-state in Verilator
+   * - scan shift
+     - a shift simulation through every chain of both levels on the
+       netlists
+   * - reset X
+     - a short four-state simulation in which no control output is unknown
+       after reset
+
+A CI check also holds the placed design and the flow settings to the
+floorplan and scan rules (utilization, keep-outs, pin sides, macro
+orientation, chains, routing layers, the M7 blockage share). Each check has
+a self-test (``make checks-selftest``) that must fail on a bad input, a
+hand-written file under ``tests/cases/checks`` or ``tests/cases/floorplan``,
+or for the dividers a copy of the RTL with the wrong counter load. The
+layout runs and these checks have not yet been run at sign-off.
 
 Sign-off
 --------
@@ -981,5 +1100,6 @@ scripts, runs outside CI. The design is signed off when one such run gives
 SIGNOFF PASS at both levels and the own scripts pass. Until then each miss
 stands in ``signoff/pending`` with its figure.
 
-No run has been made at the time of writing, so every figure in this
-document is a planned estimate.
+Figures in this document name the run that made them: run r01 for the
+partition synthesis and the first synthesis for the outlines and the top
+cell count. Every other figure is planned.

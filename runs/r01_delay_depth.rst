@@ -25,7 +25,7 @@ any repair, and only shows that every depth is near the period.
 The depth moves the count by less than the planned estimate suggested, because
 a ``DELAY_DEPTH``:1 selection on 992 bits maps to a few AND-OR cells a bit
 whatever the depth. From 4 to 8 the counts differ by less than the run-to-run
-spread of the mapping. The bulk of the partition is elsewhere: 6,870 flops,
+spread of the mapping. The bulk of the partition is elsewhere: 6,809 flops at depth 6,
 about 3,600 inverters behind flops that have only an inverted output, and the
 read rotation, overlap-add and scaling arithmetic.
 
