@@ -1,3 +1,5 @@
+.DEFAULT_GOAL := place
+
 LEVEL ?= dac_channel
 PARTITION := dac_channel
 TOP := dac_serializer
@@ -16,11 +18,15 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # lvt first, so that flops and clock buffers are lvt
 corner_libs = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
 LIBS_SLOW := $(call corner_libs,SS)
+LIBS_TYPICAL := $(call corner_libs,TT)
 LIBS_FAST := $(call corner_libs,FF)
 
 # cells that synthesis and layout leave alone; flops without a scan twin included
@@ -36,6 +42,9 @@ SDC = $(firstword $(SDC_$(LEVEL)) $(wildcard constraints/$(LEVEL).func.sdc) $(BU
 ifeq ($(LEVEL),$(TOP))
 MACRO_LEFS := $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
 MACRO_LIBS_SLOW := $(SRAM_LIB) $(VIEWS)/$(PARTITION)_slow.lib
+MACRO_LIBS_TYPICAL := $(SRAM_LIB) $(VIEWS)/$(PARTITION)_typical.lib
+MACRO_LIBS_FAST := $(SRAM_LIB) $(VIEWS)/$(PARTITION)_fast.lib
+MACRO_GDS := $(BUILD_ROOT)/$(PARTITION)/final.gds
 BLACKBOXES := $(PARTITION)
 # synthesis times the partition by its slow view; PARTITION_STUB=1 takes a bare black box
 ifeq ($(PARTITION_STUB),1)
@@ -46,18 +55,21 @@ endif
 else
 MACRO_LEFS :=
 MACRO_LIBS_SLOW :=
+MACRO_LIBS_TYPICAL :=
+MACRO_LIBS_FAST :=
+MACRO_GDS :=
 BLACKBOXES :=
 SYNTH_MACRO_LIBS :=
 endif
 
-export LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL TRACKS_TCL
-export LIBS_SLOW LIBS_FAST MACRO_LIBS_SLOW SYNTH_MACRO_LIBS DONT_USE SYNTH_DONT_USE RTL_FILES BLACKBOXES SDC
+export LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
+export LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST SYNTH_MACRO_LIBS DONT_USE SYNTH_DONT_USE RTL_FILES BLACKBOXES SDC
 
 include tools/tools.mk
 
-LEVEL_SCRIPTS := flow/common.tcl flow/pins.tcl flow/$(LEVEL).tcl
+LEVEL_SCRIPTS := flow/common.tcl flow/pins.tcl flow/clocks.tcl flow/$(LEVEL).tcl
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place image views congestion clean FORCE
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts grt route finish image views congestion clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -67,14 +79,19 @@ scan_swap: $(BUILD)/3_scan_swap.odb
 global_place: $(BUILD)/4_global_place.odb
 scan_stitch: $(BUILD)/5_scan_stitch.odb
 place: $(BUILD)/6_place.odb $(BUILD)/placed.png
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.gds $(BUILD)/final.png
 image: $(BUILD)/placed.png
 views: $(VIEWS)/$(PARTITION).lef
 
 # a stage runs again when the content of its inputs changes, not their dates:
 # each stage depends on a sum file that is rewritten only when the sums differ.
+# the thread count is left out, since it changes no result
 define input_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(subst -threads $(THREADS),,$(1)))'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
 endef
 
@@ -96,7 +113,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@grep -h "^cells\|^area\|slack" $(BUILD)/synth_results.txt || true
 
 # layout stages: script, the level's settings, the stage before, and the command line
-stage_inputs = flow/$(1).tcl $(LEVEL_SCRIPTS) $(SDC) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
+stage_inputs = flow/$(1).tcl $(LEVEL_SCRIPTS) $(SDC) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
 define layout_stage
 $(BUILD)/$(2).sum: $(3) $(call stage_inputs,$(1)) FORCE
@@ -117,6 +134,23 @@ $(eval $(call layout_stage,scan_swap,3_scan_swap,$(BUILD)/2_pdn.odb))
 $(eval $(call layout_stage,global_place,4_global_place,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,place,6_place,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,cts,7_cts,$(BUILD)/6_place.odb))
+$(eval $(call layout_stage,grt,8_grt,$(BUILD)/7_cts.odb))
+$(eval $(call layout_stage,route,9_route,$(BUILD)/8_grt.odb))
+$(eval $(call layout_stage,finish,10_finish,$(BUILD)/9_route.odb))
+
+# the final layout: the routed DEF streamed with the kit's cells and the hardened blocks' GDS
+$(BUILD)/final.gds: $(BUILD)/10_finish.odb flow/gds.py $(MACRO_GDS)
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd top_name=$(LEVEL) -rd lyt=$(KLAYOUT_TECH) \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))" -rd gds="$(CELL_GDS)" -rd blocks="$(MACRO_GDS)" \
+	  -rd out=$@ > $(BUILD)/gds.log 2>&1 && test -s $@ || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/gds.log
+
+$(BUILD)/final.png: $(BUILD)/10_finish.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED=1 DEF=$(BUILD)/final.def IMAGE=$(abspath $(BUILD)/final_full.png) $(IMAGE_CMD) flow/image.tcl \
+	  > $(BUILD)/final_image.log 2>&1 && test -s $(BUILD)/final_full.png || { tail -20 $(BUILD)/final_image.log; exit 1; }
+	convert $(BUILD)/final_full.png -resize 800x800 -colors 32 $@
 
 $(BUILD)/placed.png: $(BUILD)/6_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_place.def IMAGE=$(abspath $@) $(IMAGE_CMD) flow/image.tcl > $(BUILD)/image.log 2>&1 \
@@ -133,20 +167,25 @@ ifeq ($(LEVEL),$(TOP))
 $(VIEWS)/$(PARTITION).lef: FORCE
 	$(MAKE) LEVEL=$(PARTITION) views
 else
-$(VIEWS)/$(PARTITION).sum: $(BUILD)/6_place.odb flow/views.tcl $(SDC) FORCE
-	$(call input_sum,$(LAYOUT_CMD) $(LIBS_SLOW) $(LIBS_FAST))
+$(VIEWS)/$(PARTITION).sum: $(BUILD)/10_finish.odb flow/views.tcl $(SDC) FORCE
+	$(call input_sum,$(LAYOUT_CMD) $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST))
 
-# one corner a session, from constraints without the driving cells that would count in every arc
+# from the routed layout with extracted wires, one corner a session, and from constraints
+# without the driving cells that would count in every arc
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION).sum
 	rm -f $@
 	grep -v '^ *set_driving_cell' $(SDC) > $(VIEWS)/views.sdc
-	for corner in slow fast; do \
-	  CORNER=$$corner VIEW_SDC=$(VIEWS)/views.sdc $(LAYOUT_CMD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
+	for corner in slow typical fast; do \
+	  STAGE=views CORNER=$$corner VIEW_SDC=$(VIEWS)/views.sdc $(LAYOUT_CMD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	    || { tail -30 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
+	cp constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc $(VIEWS)/
 endif
 
-$(VIEWS)/$(PARTITION)_slow.lib $(VIEWS)/$(PARTITION)_fast.lib: $(VIEWS)/$(PARTITION).lef ;
+$(foreach corner,slow typical fast,$(VIEWS)/$(PARTITION)_$(corner).lib): $(VIEWS)/$(PARTITION).lef ;
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration and the project's own checks
+include mk/ci.mk mk/checks.mk

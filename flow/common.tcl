@@ -1,9 +1,20 @@
 set level $::env(LEVEL)
 set build $::env(BUILD)
 
-proc read_timing_views {} {
-  foreach lib [concat $::env(LIBS_SLOW) $::env(MACRO_LIBS_SLOW)] {
-    read_liberty $lib
+# one corner reads its libraries plainly; several get a name each (slow, typical, fast)
+proc read_timing_views {{corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set name [string toupper $corner]
+    foreach lib [concat $::env(LIBS_$name) $::env(MACRO_LIBS_$name)] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
@@ -14,8 +25,8 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc open_stage {name} {
-  read_timing_views
+proc open_stage {name {corners slow}} {
+  read_timing_views $corners
   read_db $::build/$name.odb
   read_sdc $::env(SDC)
   set_wire_values
@@ -42,6 +53,8 @@ proc report_stage {file} {
       set macro_area [expr {$macro_area + $inst_area}]
     } elseif {[$master getType] == "CORE_WELLTAP"} {
       set tap_area [expr {$tap_area + $inst_area}]
+    } elseif {[$master getType] == "CORE_SPACER"} {
+      continue
     } else {
       incr cells
       set area [expr {$area + $inst_area}]
@@ -56,6 +69,7 @@ proc report_stage {file} {
   puts $channel "stage $::env(STAGE)"
   puts $channel "setup_worst_slack_ps [format %.1f [sta::worst_slack -max]]"
   puts $channel "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
+  puts $channel "hold_worst_slack_ps [format %.1f [sta::worst_slack -min]]"
   puts $channel "cells $cells"
   puts $channel "flops $flops"
   puts $channel "slvt_share_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]"

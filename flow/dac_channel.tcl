@@ -59,18 +59,39 @@ set macro_row_halo_y 0
 proc place_level_macros {} {
 }
 
-# west: row data in the order of the read register beside the partition, controls at mid-height;
-# east: the word bus sub-lane by sub-lane with the word clock at mid-height
+# west: four sub-lane bands from the south, each with bit b of sample j from the eight banks
+# side by side (row_data[64k + 16j + b]), so that the read rotation stays local to its pins;
+# controls between bands 1 and 2. East: the word bus sub-lane by sub-lane, word clock at mid-height.
+set band_height [expr {$die_height / 4}]
+set control_gap 6.6
+
 proc place_level_pins {} {
-  set height $::die_height
+  set data [bus_ports row_data]
+  for {set sublane 0} {$sublane < 4} {incr sublane} {
+    set band {}
+    for {set bit 0} {$bit < 16} {incr bit} {
+      for {set bank 0} {$bank < 8} {incr bank} {
+        lappend band [lindex $data [expr {64 * $bank + 16 * $sublane + $bit}]]
+      }
+    }
+    set low [expr {$sublane * $::band_height + 0.5}]
+    set high [expr {($sublane + 1) * $::band_height - 0.5}]
+    if {$sublane == 1} {
+      set high [expr {$high + 0.5 - $::control_gap / 2}]
+    } elseif {$sublane == 2} {
+      set low [expr {$low - 0.5 + $::control_gap / 2}]
+    }
+    spread_pins $band west $::pin_layer $low $high
+  }
+
   set controls {clk_tx tx_rst word_sync row_valid row_first}
   set controls [concat $controls [bus_ports row_rotate] [bus_ports cfg_scale] [bus_ports cfg_offset]]
   set controls [concat $controls scan_en test_mode [bus_ports scan_in] [bus_ports scan_out]]
-  set west [concat [bus_slice row_data 0 255] $controls [bus_slice row_data 256 511]]
-  spread_pins $west west $::pin_layer 0.5 [expr {$height - 0.5}]
+  set middle [expr {2 * $::band_height}]
+  spread_pins $controls west $::pin_layer [expr {$middle - $::control_gap / 2 + 0.1}] [expr {$middle + $::control_gap / 2 - 0.1}]
 
   set east [concat [bus_slice dac_data 0 495] dac_clk [bus_slice dac_data 496 991]]
-  spread_pins $east east $::pin_layer 0.5 [expr {$height - 0.5}]
+  spread_pins $east east $::pin_layer 0.5 [expr {$::die_height - 0.5}]
 }
 
 proc add_level_blockages {} {
@@ -78,6 +99,7 @@ proc add_level_blockages {} {
 
 # placement
 set placement_density 0.62
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # scan: seven chains on the core clock and one on the word clock, from scan_in[0] up
 set scan_chains {clk_tx 7 clk_dac 1}
@@ -88,10 +110,64 @@ set scan_enable_fanout 24
 # power grid: M5 straps carry the supply pins that the top meets from M6
 set supply_pin_layers M5
 set core_straps {
-  {M5 0.216 5.184 10.8 2.7}
+  {M5 0.216 2.484 5.4 2.7}
 }
 set core_connects {
   {M1 M2}
   {M2 M5}
 }
 set macro_grids {}
+
+# clock tree: the core clock from the west entry, the word clock from its divider beside it
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 32
+set divider_flop_cell SDFHx4_ASAP7_75t_L
+set divider_side_buffer BUFx2_ASAP7_75t_L
+set divider_clock_buffer BUFx8_ASAP7_75t_L
+set entry_divider u_word_clock.clk_dac_divider*
+set clock_delay_cell BUFx8_ASAP7_75t_L
+set clock_delay_step 28.0
+set clock_root_delay_cell BUFx12_ASAP7_75t_L
+set clock_spread_limit 72.0
+set clock_root_pins {}
+set delay_core_registers 1
+set clock_max_skew 40
+set setup_margin 10
+set hold_margin 15
+set routed_hold_margin 5
+set global_route_hold_margin 15
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc hold_clock_pins {} {
+}
+
+proc attach_clock_pins {} {
+}
+
+set clock_groups {
+  {"clk_tx, every flop" * clk_tx}
+  {"clk_tx, input register" u_channel_input.* clk_tx}
+  {"clk_tx, word staging" *u_skew_delay_line.staged* clk_tx}
+  {"clk_dac, word register" u_word_register.* clk_dac}
+}
+set clock_macro_pins {}
+
+# the word clock dividers, with the word register a little ahead of the staging registers
+set divided_clocks {
+  {u_word_clock.clk_dac*_divider* u_word_register.* clk_dac *u_skew_delay_line.staged* clk_tx 0.0}
+}
+
+# routing: global route keeps a share of each layer for pin access and the router's detours
+set routing_adjustments {
+  {M2 0.5}
+  {M3 0.3}
+  {M4 0.2}
+  {M5 0.2}
+}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL}
+
+proc place_clock_entry {} {
+}

@@ -181,6 +181,7 @@ proc add_level_blockages {} {
 
 # placement
 set placement_density 0.6
+set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # scan: seven chains on the core clock and one on the configuration clock; the partition
 # chains run from scan_in[8] up, straight through to the partitions
@@ -209,4 +210,147 @@ set core_connects {
 set macro_grids {
   {sram fakeram7_64x256 {2 2 2 2} {M4 M5}}
   {partition dac_channel {0 0 0 0} {M5 M6}}
+}
+
+# clock tree: core clock tree from the root mux at the west port, with the SRAM clock pins as its
+# sinks, where the tree builder clocks them ahead of the registers; the partitions on a branch of
+# their own, and cfg_clk on the register file's leaves
+set clock_wire_layer M6
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 32
+set divider_flop_cell SDFHx4_ASAP7_75t_L
+set divider_side_buffer BUFx2_ASAP7_75t_L
+set divider_clock_buffer BUFx8_ASAP7_75t_L
+set entry_divider u_clock_generator.cfg_divider*
+set clock_delay_cell BUFx8_ASAP7_75t_L
+set clock_delay_step 28.0
+set clock_root_delay_cell BUFx12_ASAP7_75t_L
+set clock_spread_limit 72.0
+set clock_root_pins {u_clock_generator.u_root_mux.u_mux/Y u_clock_generator.u_cfg_mux.u_mux/Y}
+set delay_core_registers 0
+set clock_max_skew 50
+set partition_branch_offset 6.0
+set partition_trunk_repeaters 3
+set partition_trunk_cell BUFx16f_ASAP7_75t_L
+set partition_leaf_cell BUFx12_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 2
+set routed_hold_margin -1
+set global_route_hold_margin -1
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc hold_clock_pins {} {
+  set ::cfg_clock_port [[ord::get_db_block] findBTerm cfg_clk]
+  set ::cfg_clock_net [$::cfg_clock_port getNet]
+  $::cfg_clock_port disconnect
+
+  set ::held_partition_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == "dac_channel"} {
+      set pin [$inst findITerm clk_tx]
+      lappend ::held_partition_pins $pin
+      $pin disconnect
+    }
+  }
+}
+
+proc new_clock_buffer {cell name x y input} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# the four partitions hang on a branch of their own from the root: repeaters east along the
+# trunk, then an H of equal halves, so that the four clock pins see equal wire and cells
+proc partition_branch {root_net} {
+  set pins {}
+  foreach pin $::held_partition_pins {
+    lassign [center_of [$pin getBBox]] x y
+    lappend pins [list $pin [microns $x] [microns $y]]
+  }
+  set pins [lsort -real -index 2 $pins]
+  set x [expr {[tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]] - $::partition_branch_offset}]
+  set middle [expr {([lindex $pins 1 2] + [lindex $pins 2 2]) / 2}]
+
+  lassign [center_of [[net_driver $root_net] getBBox]] root_x root_y
+  set root_x [microns $root_x]
+  set root_y [microns $root_y]
+  set net $root_net
+  for {set step 0} {$step < $::partition_trunk_repeaters} {incr step} {
+    set share [expr {double($step) / $::partition_trunk_repeaters}]
+    set net [new_clock_buffer $::partition_trunk_cell partition_trunk_$step \
+      [expr {$root_x + $share * ($x - $root_x)}] [expr {$root_y + $share * ($middle - $root_y)}] $net]
+  }
+  set centre [new_clock_buffer $::partition_trunk_cell partition_branch_centre $x $middle $net]
+  foreach half {0 1} {
+    set low [lindex $pins [expr {2 * $half}]]
+    set high [lindex $pins [expr {2 * $half + 1}]]
+    set side [new_clock_buffer $::partition_trunk_cell partition_branch_$half $x [expr {([lindex $low 2] + [lindex $high 2]) / 2}] $centre]
+    foreach pin [list $low $high] {
+      set leaf [new_clock_buffer $::partition_leaf_cell partition_leaf_[plain_name [[lindex $pin 0] getInst]] $x [lindex $pin 2] $side]
+      [lindex $pin 0] connect $leaf
+    }
+  }
+  global_connect
+}
+
+proc attach_clock_pins {} {
+  set root_mux [[ord::get_db_block] findInst u_clock_generator.u_root_mux.u_mux]
+  partition_branch [[$root_mux findITerm Y] getNet]
+  estimate_parasitics -placement
+
+  set target [mean [flop_arrivals u_axi_regfile.* clk_cfg]]
+  set tap [nearest_tap [tree_taps clk_cfg] [center_of [$::cfg_clock_port getBBox]] $target 10.0]
+  if {$tap == ""} {
+    set tap [list $::cfg_clock_net]
+  }
+  $::cfg_clock_port connect [lindex $tap 0]
+  puts "cfg_clk on [plain_name [lindex $tap 0]], register file at [format %.1f $target] ps"
+}
+
+set clock_groups {
+  {"clk_tx, every flop" * clk_tx}
+  {"clk_tx, input register" u_input_port.* clk_tx}
+  {"clk_tx, read registers" u_corner_turn.row_* clk_tx}
+  {"clk_tx, config shadow" u_config_shadow.* clk_tx}
+  {"clk_cfg, register file" u_axi_regfile.* clk_cfg}
+}
+set clock_macro_pins {
+  {"clk_tx, SRAM clock pins" fakeram7_64x256 clk clk_tx}
+  {"clk_tx, partition pins" dac_channel clk_tx clk_tx}
+}
+
+# the /2 divider, with the register file level with the core clock registers
+set divided_clocks {
+  {u_clock_generator.cfg_divider* u_axi_regfile.* clk_cfg * clk_tx 0.0}
+}
+
+# routing: global route keeps a share of each layer for pin access and the router's detours
+set routing_adjustments {
+  {M2 0.5}
+  {M3 0.3}
+  {M4 0.2}
+  {M5 0.2}
+  {M6 0.2}
+  {M7 0.2}
+}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL}
+
+# the root clock mux stands at the clk_tx port, so that the trunk starts there
+proc place_clock_entry {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_clock_generator.u_root_mux.* [plain_name $inst]]} {
+      lappend cells $inst
+    }
+  }
+  move_cells_to $cells [center_of [[[ord::get_db_block] findBTerm clk_tx] getBBox]]
+  detailed_placement
 }

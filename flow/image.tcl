@@ -23,4 +23,17 @@ proc draw_layout {} {
   save_image -width 1000 $::env(IMAGE)
 }
 
-gui::show draw_layout false
+# the routed layout: signal wiring and cells, no heat map; the supply nets would hide the rest
+proc draw_routed_layout {} {
+  gui::fit
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  save_image -width 800 $::env(IMAGE)
+}
+
+gui::show [expr {[info exists ::env(ROUTED)] ? "draw_routed_layout" : "draw_layout"}] false

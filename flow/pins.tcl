@@ -80,3 +80,60 @@ proc align_pins {ports edge layer} {
   }
   puts "pins: [llength $ports] on the $edge edge aligned to block pins"
 }
+
+# a buffer at each port whose net reaches logic directly, kept through the repairs; ports that
+# meet only registers, buffers or inverters, and clock inputs, stay as they are
+proc buffer_logic_ports {cell} {
+  set block [ord::get_db_block]
+  set added 0
+  set clock_ports {scan_clk}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getName] in $clock_ports && [$bterm getIoType] != "OUTPUT"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set name port_buffer_$added
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    if {[$bterm getIoType] == "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    } else {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set_dont_touch [get_cells $name]
+    incr added
+  }
+  global_connect
+  puts "ports: $added buffers at ports that met logic"
+}

@@ -1,5 +1,9 @@
 source flow/common.tcl
+source flow/pins.tcl
 open_stage 5_scan_stitch
+
+# every port that would meet logic gets a buffer of its own
+buffer_logic_ports $port_buffer_cell
 
 # legalize, then repair at the slow corner with the derates and uncertainty of the constraints
 detailed_placement

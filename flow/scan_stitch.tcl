@@ -142,7 +142,7 @@ proc buffer_tree {net pins fanout cell prefix} {
     }
     set name ${prefix}_[llength $buffers]
     set buffer [new_cell $cell $name [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
-    set branch [new_net $name]
+    set branch [new_net ${name}_net]
     foreach pin $group {
       if {[$pin getNet] != "NULL"} {
         $pin disconnect

@@ -1,18 +1,20 @@
-set build $::env(BUILD)
+source flow/common.tcl
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 
 # one corner a session, so that each view keeps its own clock-to-output
-set libs [expr {$corner == "slow" ? $::env(LIBS_SLOW) : $::env(LIBS_FAST)}]
-foreach lib $libs {
-  read_liberty $lib
-}
-read_db $build/6_place.odb
+read_timing_views $corner
+read_db $build/10_finish.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(RC_TCL)
-estimate_parasitics -placement
+set_wire_values
+set_propagated_clock [all_clocks]
+set_extraction_rules_file $::env(RCX_RULES)
+extract_parasitics -for_timing
+write_spef $views/${level}_$corner.spef
 
-write_timing_model -library_name $::env(LEVEL)_$corner $views/$::env(LEVEL)_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(LEVEL).lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_verilog $views/$level.v
 }

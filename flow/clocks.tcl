@@ -1,0 +1,308 @@
+set timing_scene slow
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc single_input_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# late arrival of a clock's rising edge at a pin, in ps after the edge at the clock source
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene $::timing_scene -digits 3 $pin]
+  foreach line [split $text \n] {
+    if {[regexp "^\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" [string trim $line] -> late]} {
+      return $late
+    }
+  }
+  return ""
+}
+
+proc mean {values} {
+  if {![llength $values]} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# late clock arrivals at the clock pins of flops whose name matches, at most limit of them
+proc flop_arrivals {pattern clock {limit 400}} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [string match $pattern [plain_name $inst]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set step [expr {max(1, [llength $names] / $limit)}]
+  set times {}
+  for {set index 0} {$index < [llength $names]} {incr index $step} {
+    set time [clock_arrival [get_pins [lindex $names $index]/CLK] $clock]
+    if {$time != ""} {
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+proc arrival_summary {label times} {
+  if {![llength $times]} {
+    return [format "%-28s none" $label]
+  }
+  return [format "%-28s mean %6.1f  min %6.1f  max %6.1f  (%d pins)" $label [mean $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+
+# flops that divide the core clock: each drives the first input of a clock mux, directly or
+# through an inverter, and the mux output is a generated clock
+proc divider_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *.u_mux [plain_name $inst]]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm A1] getNet]]
+    while {$driver != "" && ![[[$driver getInst] getMaster] isSequential] && [single_input_cell [$driver getInst]]} {
+      set source ""
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set source [$iterm getNet]
+        }
+      }
+      set driver [net_driver $source]
+    }
+    if {$driver != "" && [[[$driver getInst] getMaster] isSequential]} {
+      lappend flops [list [$driver getInst] $inst]
+    }
+  }
+  return $flops
+}
+
+# cells of a divider path, from its flop to the mux and the mux's select inverter
+proc divider_cells {flop mux} {
+  set cells [list $flop $mux]
+  set driver [net_driver [[$mux findITerm A1] getNet]]
+  while {$driver != "" && [$driver getInst] != $flop} {
+    lappend cells [$driver getInst]
+    set source ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set source [$iterm getNet]
+      }
+    }
+    set driver [net_driver $source]
+  }
+  set select [net_driver [[$mux findITerm A2] getNet]]
+  if {$select != ""} {
+    lappend cells [$select getInst]
+  }
+  return $cells
+}
+
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# where the clock net enters: its port or the pin of the cell that drives it
+proc net_entry {net} {
+  foreach bterm [$net getBTerms] {
+    return [center_of [$bterm getBBox]]
+  }
+  return [center_of [[net_driver $net] getBBox]]
+}
+
+# moves cells to a point, kept inside the core; legalizing finds them their rows
+proc move_cells_to {cells point} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $point x y
+  set x [expr {min(max($x, [$core xMin] + [dbu 1.0]), [$core xMax] - [dbu 3.0])}]
+  set y [expr {min(max($y, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+  }
+}
+
+# outputs of the clock tree's buffers, with their late arrival and place
+proc tree_taps {clock} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![single_input_cell $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+        set time [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock]
+        if {$time != ""} {
+          lappend taps [list [$iterm getNet] $time {*}[center_of [$inst getBBox]]]
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# the tap nearest to a point among those within a window below a target arrival
+proc nearest_tap {taps point target window} {
+  lassign $point x y
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net time tap_x tap_y
+    set distance [expr {[microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
+    set miss [expr {abs($time - $target)}]
+    set cost [expr {$distance + ($miss > $window ? 10.0 * ($miss - $window) : 0.0)}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# clock arrivals at the level's groups of flops and macro pins, at each corner loaded
+proc report_level_clocks {file} {
+  set channel [open $file w]
+  set scene $::timing_scene
+  foreach ::timing_scene [lmap item [sta::scenes] {$item name}] {
+    puts $channel "corner $::timing_scene"
+    foreach group $::clock_groups {
+      lassign $group label pattern clock
+      puts $channel [arrival_summary $label [flop_arrivals $pattern $clock]]
+    }
+    foreach group $::clock_macro_pins {
+      lassign $group label master pin clock
+      set times {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] == $master} {
+          set time [clock_arrival [get_pins [$inst getName]/$pin] $clock]
+          if {$time != ""} {
+            lappend times $time
+          }
+        }
+      }
+      puts $channel [arrival_summary $label $times]
+    }
+  }
+  set ::timing_scene $scene
+  close $channel
+  puts [exec cat $file]
+}
+
+# moves every load of a divider's output but the clock path (the scan chain) behind a buffer
+# of its own, so that the divided clock sees only the short wire to its mux
+proc isolate_divider {flop path_cells buffer_cell} {
+  set output ""
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      set output $iterm
+    }
+  }
+  set others {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm != $output && [$iterm getInst] ni $path_cells} {
+      lappend others $iterm
+    }
+  }
+  if {![llength $others]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set name [string map {. _ $ _ \[ _ \] _} [plain_name $flop]]_side
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  lassign [center_of [$flop getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$output getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# delays the clock of some sinks: on each net that reaches them, they move behind one more
+# cell of their own, until their mean arrival reaches the target or passes it by a step at most
+proc delay_sinks {pattern clock target cell {limit 6}} {
+  set added 0
+  for {set round 0} {$round < $limit} {incr round} {
+    set now [mean [flop_arrivals $pattern $clock]]
+    if {$now >= $target} {
+      break
+    }
+    set groups [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isSequential] && [string match $pattern [plain_name $inst]]} {
+        set pin [$inst findITerm CLK]
+        dict lappend groups [[$pin getNet] getName] $pin
+      }
+    }
+    dict for {net_name pins} $groups {
+      set net [[ord::get_db_block] findNet $net_name]
+      set name clock_delay_${round}_$added
+      set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+      set branch [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      $branch setSigType CLOCK
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [center_of [[$pin getInst] getBBox]] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        $pin disconnect
+        $pin connect $branch
+      }
+      $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  global_connect
+  return [list $added [mean [flop_arrivals $pattern $clock]]]
+}
+
+# one more cell between a clock's entry net and the root buffer of its tree, so that the whole
+# tree lands later while the dividers on the entry net stay where they are; returns the input of
+# the new cell, the root for the next one
+proc delay_tree_root {entry buffers cell index {root ""}} {
+  if {$root == ""} {
+    foreach iterm [$entry getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $buffers
+          && ![string match divider_clock_* [[$iterm getInst] getName]]} {
+        set root $iterm
+      }
+    }
+  }
+  set name clock_root_delay_$index
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  lassign [center_of [[$root getInst] getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $root disconnect
+  [$buffer findITerm A] connect $entry
+  [$buffer findITerm Y] connect $net
+  $root connect $net
+  global_connect
+  estimate_parasitics -placement
+  return [$buffer findITerm A]
+}

@@ -1,0 +1,44 @@
+source flow/common.tcl
+source flow/pins.tcl
+source flow/clocks.tcl
+set ::clock_tree_built 1
+open_stage 8_grt {slow fast}
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_extraction_rules_file $::env(RCX_RULES)
+
+# detailed route
+detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
+
+# hold again on the extracted wires, since the routed tree moves by a few ps; the new
+# cells are then routed
+global_route -start_incremental
+extract_parasitics -for_timing
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $routed_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+
+# decap cells take the wide gaps and fill the rest before the last route; fill cells hold
+# nothing but the rails
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
+check_antennas -report_file $build/9_route.antenna.rpt
+
+check_placement
+
+# reports on the extracted wires
+extract_parasitics -for_timing
+report_stage $build/9_route.report.txt
+report_level_clocks $build/9_route.clocks.txt
+report_checks -path_delay max -group_path_count 5 -scene slow > $build/9_route.setup.txt
+report_checks -path_delay min -group_path_count 5 -scene slow > $build/9_route.hold_slow.txt
+report_checks -path_delay min -group_path_count 5 -scene fast > $build/9_route.hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/9_route.limits.txt
+
+write_def $build/9_route.def
+write_verilog $build/9_route.v
+save_stage
