@@ -1,0 +1,112 @@
+CI_ROOT := $(BUILD_ROOT)/ci
+CI_BUILD := $(CI_ROOT)/flow
+CI_CORES := 4
+CI_JOBS ?= 3
+PYTHON ?= python3
+
+CI_PARTS := ci-signoff-top ci-signoff-partition ci-flow ci-equivalence ci-early-partition ci-floorplan-partition \
+            ci-flow-top ci-early-top ci-floorplan-top check-floorplan-selftest
+
+.PHONY: ci check-floorplan
+
+# every part runs, in the order of its prerequisites, and the summary fails the
+# target when any part did not pass
+ci:
+	rm -rf $(CI_ROOT)
+	mkdir -p $(CI_ROOT)/parts
+	-@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse $(CI_PARTS)
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  result="not-run -"; \
+	  if [ -f $(CI_ROOT)/parts/$$part ]; then result=$$(cat $(CI_ROOT)/parts/$$part); fi; \
+	  set -- $$result; \
+	  printf '%-26s %-8s %6s s\n' $$part $$1 $$2; \
+	  if [ $$1 = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+# a part runs its steps in a make of its own and leaves its result and time in parts/;
+# it never stops the parts after it, which fail on their own when its output is missing
+define ci_part
+.PHONY: $(1) $(1)-steps
+$(1): $(2)
+	@mkdir -p $(CI_ROOT)/parts
+	@start=$$$$(date +%s); \
+	if $$(MAKE) --no-print-directory $(1)-steps; then result=pass; else result=fail; fi; \
+	echo "$$$$result $$$$(( $$$$(date +%s) - start ))" > $(CI_ROOT)/parts/$(1); \
+	echo "ci: $(1) $$$$result"
+endef
+
+$(eval $(call ci_part,ci-signoff-partition,))
+$(eval $(call ci_part,ci-signoff-top,))
+$(eval $(call ci_part,ci-flow,))
+$(eval $(call ci_part,ci-equivalence,ci-flow))
+$(eval $(call ci_part,ci-early-partition,ci-flow))
+$(eval $(call ci_part,ci-floorplan-partition,ci-flow))
+$(eval $(call ci_part,ci-flow-top,ci-equivalence))
+$(eval $(call ci_part,ci-early-top,ci-flow-top))
+$(eval $(call ci_part,ci-floorplan-top,ci-flow-top))
+$(eval $(call ci_part,check-floorplan-selftest,))
+
+# sources, testbenches and mutants at both levels; open rows of the pending lists pass
+ci-signoff-partition-steps:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
+
+ci-signoff-top-steps:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
+
+# the partition from an empty build through global placement and the scan stitch
+ci-flow-steps:
+	rm -rf $(CI_BUILD)
+	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) THREADS=$(CI_CORES) scan_stitch
+
+# after the flow, and before the top's flow walks the partition's stages again
+ci-equivalence-steps:
+	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) THREADS=$(CI_CORES) equivalence EQUIVALENCE_STAGE=5_scan_stitch
+
+ci-early-partition-steps:
+	signoff run signoff/$(PARTITION).toml --early $(CI_BUILD)/$(PARTITION)/4_global_place.def \
+	  --out $(CI_ROOT)/$(PARTITION)_early -j $(CI_CORES)
+
+ci-floorplan-partition-steps:
+	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) check-floorplan
+
+# the top placed beside the partition's views, for its floorplan and its early sign-off;
+# the views take the partition on to its finished layout in the same build
+ci-flow-top-steps:
+	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(TOP) THREADS=$(CI_CORES) $(CI_BUILD)/$(TOP)/6_place.odb
+
+ci-early-top-steps:
+	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/$(TOP)/6_place.def \
+	  -D channel_views=$(CI_BUILD)/$(PARTITION)/views --out $(CI_ROOT)/$(TOP)_early -j $(CI_CORES)
+
+ci-floorplan-top-steps:
+	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(TOP) check-floorplan
+
+# floorplan and scan targets of the placed level: the partition as global placement and the
+# stitch leave it, the top once legalized, because cells stand in the macro halos until then
+FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(SRAM_LEF) $(VIEWS)/$(PARTITION).lef)
+FLOORPLAN_DEF = $(BUILD)/$(if $(filter $(TOP),$(LEVEL)),6_place,4_global_place).def
+FLOORPLAN_NETLIST = $(BUILD)/$(if $(filter $(TOP),$(LEVEL)),6_place,5_scan_stitch).v
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --netlist $(FLOORPLAN_NETLIST) \
+	  --chains $(BUILD)/scan_chains.txt --settings flow/$(LEVEL).tcl --lef $(FLOORPLAN_LEFS)
+
+# the check must fail on a partition with a pin on the wrong side and an overlong chain,
+# with exactly the expected items, and must stop on a line it can't read
+FLOORPLAN_CASE := tests/cases/floorplan
+
+check-floorplan-selftest-steps:
+	mkdir -p $(CI_ROOT)/floorplan
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/wrong.def --chains $(FLOORPLAN_CASE)/scan_chains.txt \
+	  --settings $(FLOORPLAN_CASE)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) > $(CI_ROOT)/floorplan/wrong.txt; \
+	  status=$$?; cat $(CI_ROOT)/floorplan/wrong.txt; test $$status = 1
+	grep '^FAIL' $(CI_ROOT)/floorplan/wrong.txt | diff $(FLOORPLAN_CASE)/expected_failures.txt -
+	sed 's/+ PLACED ( 2376 540 )/+ PLACD ( 2376 540 )/' $(FLOORPLAN_CASE)/wrong.def > $(CI_ROOT)/floorplan/unreadable.def
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_ROOT)/floorplan/unreadable.def --chains $(FLOORPLAN_CASE)/scan_chains.txt \
+	  --settings $(FLOORPLAN_CASE)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) > $(CI_ROOT)/floorplan/unreadable.txt; \
+	  status=$$?; cat $(CI_ROOT)/floorplan/unreadable.txt; test $$status = 2
+	grep -q '^ERROR  input: .*unreadable.def:[0-9]*: unknown option + PLACD' $(CI_ROOT)/floorplan/unreadable.txt
+	@echo "floorplan check: fails on the wrong partition and stops on the unreadable line, as expected"
