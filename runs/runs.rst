@@ -31,3 +31,58 @@ record beside this table.
      - -
      - 4,189.1 (cells)
      - r01_delay_depth.rst
+   * - r02
+     - d4020f2
+     - dac_channel
+     - placement, trial global route
+     - +90.7
+     - 0
+     - -
+     - 0
+     - -
+     - 4,829.8
+     - r02_first_placement.rst
+   * - r02
+     - d4020f2
+     - dac_serializer
+     - placement, trial global route
+     - +84.3 (-3.1 at trial route)
+     - 0 (-5.1)
+     - -
+     - 0
+     - -
+     - 2,845 (cells, synthesis)
+     - r02_first_placement.rst
+   * - r03
+     - c892fa5
+     - dac_channel
+     - GDS and views
+     - +38.6 (sign-off +58.1)
+     - 0
+     - +13.1 (sign-off +11.6)
+     - 0
+     - 0 (router)
+     - 5,133.1
+     - r03_first_route.rst
+   * - r03
+     - c892fa5
+     - dac_serializer
+     - GDS
+     - +39.0
+     - 0
+     - +1.7 (func); -193.9 (shift, sign-off)
+     - 31 tracks at global route
+     - 0 (router)
+     - 5,243.9
+     - r03_first_route.rst
+   * - r04
+     - c892fa5
+     - dac_channel
+     - whole sign-off, SIGNOFF PASS
+     - +38.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,133.1
+     - r04_partition_signoff.rst
