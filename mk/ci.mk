@@ -49,12 +49,12 @@ $(eval $(call ci_part,ci-early-top,ci-flow-top))
 $(eval $(call ci_part,ci-floorplan-top,ci-flow-top))
 $(eval $(call ci_part,check-floorplan-selftest,))
 
-# sources, testbenches and mutants at both levels; open rows of the pending lists pass
+# sources, testbenches, coverage and mutants at both levels; open rows of the pending lists pass
 ci-signoff-partition-steps:
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
 
 ci-signoff-top-steps:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
 
 # the partition from an empty build through global placement and the scan stitch
 ci-flow-steps:

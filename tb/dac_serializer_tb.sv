@@ -98,6 +98,7 @@ module dac_serializer_tb;
 
   // both resets fall before the first clock edge, as at power-up
   initial begin
+    $assertoff;
     #(0.05);
     tx_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -977,6 +978,8 @@ module dac_serializer_tb;
     register_defaults();
     model_reset();
     wait_cycles(16);
+    // the design's and the bench's assertions judge nothing before the resets have acted
+    $asserton;
     change_resets(1'b1, 1'b1);
     wait_cycles(12);
     if (!phase_known) begin
@@ -1988,9 +1991,11 @@ module dac_serializer_tb;
     end
     wait_cycles(20);
 
-    // scan shift, then both resets as at power-up
+    // scan shift, then both resets as at power-up; shifted state is judged only after the resets
+    $assertoff;
     scan_shift(5);
     wait_cycles(20);
+    $asserton;
     change_resets(1'b1, 1'b1);
     wait_cycles(12);
     equal_block();
