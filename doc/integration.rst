@@ -2,8 +2,8 @@
 Integration notes
 ===================
 
-The serializer is delivered as one hard macro, ``dac_serializer``, 365.47 by
-546.48 um (first synthesis), to be placed beside the four DAC macros with its
+The serializer is delivered as one hard macro, ``dac_serializer``, 381.02 by
+546.48 um, to be placed beside the four DAC macros with its
 east edge toward them. It contains the sixteen corner-turn SRAMs and four
 copies of the channel partition ``dac_channel``, stacked along its east edge. The shaper
 and the management bridge connect on the west edge. The ports and registers
@@ -86,9 +86,12 @@ order.
 Top east edge
 -------------
 
-Partition n (``u_channel0`` south to ``u_channel3`` north) stands 0.864 um
-inside the east edge, with 10.8 um channels between partitions, and each port of ``dac<n>_data`` and ``dac<n>_clk`` lies on the same
-M4 track as the partition pin that drives it. The order within each group is
+Partition n (``u_channel0`` south to ``u_channel3`` north) stands 16.848 um
+inside the east edge, with 10.8 um channels between partitions. Each port of
+``dac<n>_data`` and ``dac<n>_clk`` is driven by a buffer (BUFx4) in the channel
+east of the partitions, placed in the row of its partition pin, and lies on the
+same M4 track as that pin. The four groups have the same buffer and wire
+positions, so the word clocks stay matched. The order within each group is
 that of the partition's east edge.
 
 Partition edges
@@ -202,14 +205,12 @@ each span (finding R10).
      - vertical, 0.064 um
    * - period
      - 192 tracks (12.288 um)
-   * - reserved band, from the start of each period
-     - 64 tracks (4.096 um)
-   * - free part, with a power via column at its middle
-     - 128 tracks (8.192 um)
-   * - first period
-     - starts at the west edge of the block
-   * - bands over the planned width of 361.5 um
-     - 30, 1,920 tracks, 34.0% of the width
+   * - power via columns
+     - 8.192 um from the west edge, then every period
+   * - reserved band, centred between two via columns
+     - 67 tracks (4.288 um)
+   * - bands over the width of 381.02 um
+     - 30, 2,010 of 5,954 tracks (33.8%)
 
 The bands cover the whole height of the block, over the partitions too. The
 chip's buses must use only the bands, on M7, and cross the block north to

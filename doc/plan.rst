@@ -618,12 +618,17 @@ Top
      - read registers beside each partition, ``config_shadow``, clk_tx
        branches to the partitions
    * - partition stack
-     - 78.19
+     - 77.76
      - four partitions, 10.8 um channels between them
+   * - port buffer channel
+     - 16.85
+     - a buffer for each DAC port, in the row of its partition pin
 
-The outline is 365.47 by 546.48 um (first synthesis). The width is the sum
-of the regions west of the stack (286.5 um), the partition width and a
-0.864 um clearance to the east edge, rounded to the 0.432 um macro grid. The
+The outline is 381.02 by 546.48 um. The width is the sum of the regions west
+of the stack (286.5 um), the partition width and the port buffer channel,
+rounded to the 0.432 um macro grid. The channel is as narrow as the tap
+insertion allows: its rows start 2.16 um east of the partitions, past their
+halo, and are 14.15 um long, just over the 14 um below which rows get no tap. The
 height is set by the partition stack, four partitions of 125.28 um (464 rows
 of 0.27 um) with three channels of 10.8 um (533.52 um in all), centred with
 6.48 um at each end. The channels stay within the specification's 12 um.
@@ -843,6 +848,17 @@ fed from bumps that the analysis takes as power sources. M7 carries only the
 via stacks from M8 to M6, outside the reserved tracks. The partition has M1,
 M2 and M5, with its supply pins on M5, which the top meets from M6 at every
 crossing.
+
+The rails are 18 nm wide, so a row that ends beside a macro must not run far
+past its last strap. In the sign-off drop analysis of the layout with an M5
+strap every 10.8 um, 10 um of rail beyond the last strap cost 12 mV at the end
+of a row beside SRAM column B. Each rail therefore has an M5 strap every
+5.4 um. The partitions take their current from the top's M6 straps along their
+own M5 straps, so M6 also has a strap of each rail every 5.4 um. The via
+columns from M8 to M6 stand every 12.288 um, between the reserved bands. The
+M8 and M9 straps are 2.0 um wide, the widest that the layers allow. M9 keeps
+one strap of each rail every 20 um under the bumps, and M8, which no bump
+constrains, has one every 10 um.
 
 The specification's static drop of 3% a rail is shared out between the
 levels, since their drops add. The top's share is larger because it carries

@@ -12,7 +12,9 @@ set columns {
   sram_b 33.25
   read_channel 70.0
 }
-set partition_gap 0.864
+# the east channel holds a buffer for each DAC port; its rows, past the macro halo, are just
+# wide enough for the tap cutter to keep them
+set partition_gap 16.848
 set partition_channel 10.8
 set die_height 546.48
 set core_margin 0.54
@@ -144,12 +146,100 @@ proc place_level_pins {} {
     set east [concat $east [bus_ports dac${channel}_data] dac${channel}_clk]
   }
   align_pins $east east $::pin_layer
+  buffer_partition_outputs $east
+}
+
+# each DAC port gets a buffer in the east channel, in the row of its partition pin, so that
+# data and word clock pass the same cell and wire; repairs leave these cells and nets alone
+set dac_port_buffer BUFx4_ASAP7_75t_L
+set dac_buffer_offset 1.08
+set dac_buffer_pitch 3.24
+
+proc buffer_partition_outputs {ports} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::dac_port_buffer]
+  set cell_width [$master getWidth]
+  set die_x [[$block getDieArea] xMax]
+
+  # channel rows by index, and the cells already in them
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $die_x - [dbu 2.0]} {
+      set row_height [$box dy]
+      dict set rows [$box yMin] $row
+    }
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![[$inst getMaster] isBlock] && [$box xMin] > $die_x - [dbu 20.0]} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set row_keys [lsort -integer [dict keys $rows]]
+  set bottom [lindex $row_keys 0]
+
+  set added 0
+  foreach port $ports {
+    set outer [[$block findBTerm $port] getNet]
+    set pin ""
+    foreach iterm [$outer getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    set box [$pin getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y [expr {$bottom + (($pin_y - $bottom) / $row_height) * $row_height}]
+    if {![dict exists $rows $row_y]} {
+      error "no channel row at the pin of $port"
+    }
+    set row [dict get $rows $row_y]
+    set row_x [[$row getBBox] xMin]
+
+    # first free place from the west end of the row, one pitch apart
+    set x [expr {$row_x + [dbu $::dac_buffer_offset]}]
+    set cells [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+    while {1} {
+      set clear 1
+      foreach cell $cells {
+        if {$x < [lindex $cell 1] && [lindex $cell 0] < $x + $cell_width} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        break
+      }
+      set x [expr {$x + [dbu $::dac_buffer_pitch]}]
+    }
+    if {$x + $cell_width > [[$row getBBox] xMax]} {
+      error "channel row at the pin of $port is full"
+    }
+    dict lappend taken $row_y [list $x [expr {$x + $cell_width}]]
+
+    set name [string map {\[ _ \] {}} $port]_buffer
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $row_y
+    $buffer setPlacementStatus FIRM
+    $pin disconnect
+    $pin connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+    $buffer setDoNotTouch 1
+    $inner setDoNotTouch 1
+    $outer setDoNotTouch 1
+    incr added
+  }
+  puts "ports: $added buffers in the east channel"
 }
 
 # one third of the M7 tracks is reserved for the chip's receive buses, as narrow routing
 # blockages between the via columns of the grid, so that no M6 strap is fed from one end.
-set via_column_pitch 24.0
-set via_column_offset 12.0
+set via_column_pitch 12.288
+set via_column_offset 8.192
 set reserved_m7_share [expr {1.0 / 3}]
 
 proc via_columns {} {
@@ -190,14 +280,18 @@ set scan_chain_limit 1000
 set scan_stripe_height 4.32
 set scan_enable_fanout 24
 
-# power grid: rails, M5 and M6 straps, M7 only in the via columns, M8 and M9 mesh
+# power grid: rails, M5 and M6 straps, M7 only in the via columns, M8 and M9 mesh. Each rail
+# has an M5 strap every 5.4 um, because a row that ends beside a macro carries its current on
+# the thin rails from the last strap, and an M6 strap every 5.4 um, because the partitions take
+# their current from M6 along their own M5 straps; M8 and M9 are as wide as the layers allow,
+# and M8, which no bump constrains, has twice the straps of M9
 set supply_pin_layers M9
 set core_straps [list \
-  {M5 0.216 5.184 10.8 2.7} \
-  {M6 0.288 5.112 10.8 2.7} \
+  {M5 0.216 2.484 5.4 2.7} \
+  {M6 0.288 2.412 5.4 2.7} \
   [list M7 0.544 0.544 $via_column_pitch [expr {$via_column_offset - 0.816 - $core_margin}]] \
-  {M8 1.6 8.4 20.0 5.0} \
-  {M9 1.6 8.4 20.0 5.0} \
+  {M8 2.0 3.0 10.0 5.0} \
+  {M9 2.0 8.0 20.0 5.0} \
 ]
 set core_connects {
   {M1 M2}
@@ -231,9 +325,9 @@ set clock_root_pins {u_clock_generator.u_root_mux.u_mux/Y u_clock_generator.u_cf
 set delay_core_registers 0
 set clock_max_skew 50
 set partition_branch_offset 6.0
-set partition_trunk_repeaters 3
+set partition_trunk_repeaters 2
 set partition_trunk_cell BUFx16f_ASAP7_75t_L
-set partition_leaf_cell BUFx12_ASAP7_75t_L
+set partition_leaf_cell BUFx16f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 2
 set routed_hold_margin -1
@@ -300,9 +394,30 @@ proc partition_branch {root_net} {
   global_connect
 }
 
+# the partition branch is wire delay for the most part: it runs on M6 and M7 at 0.16 um, the
+# first width above the minimum in their width tables
+set clock_trunk_layers M6-M7
+set clock_trunk_width {M6:M7 0.16}
+set clock_trunk_spacing {M6:M7 0.08}
+
+proc widen_partition_branch {} {
+  create_ndr -name clock_trunk -width $::clock_trunk_width -spacing $::clock_trunk_spacing
+  set trunks 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] == "CLOCK" && [string match partition_* $name]} {
+      assign_ndr -ndr clock_trunk -net $name
+      set_net_routing -layers $::clock_trunk_layers [get_nets $name]
+      incr trunks
+    }
+  }
+  puts "partition branch: $trunks nets on $::clock_trunk_layers, [lindex $::clock_trunk_width 1] um wide"
+}
+
 proc attach_clock_pins {} {
   set root_mux [[ord::get_db_block] findInst u_clock_generator.u_root_mux.u_mux]
   partition_branch [[$root_mux findITerm Y] getNet]
+  widen_partition_branch
   estimate_parasitics -placement
 
   set target [mean [flop_arrivals u_axi_regfile.* clk_cfg]]
@@ -326,9 +441,11 @@ set clock_macro_pins {
   {"clk_tx, partition pins" dac_channel clk_tx clk_tx}
 }
 
-# the /2 divider, with the register file level with the core clock registers
+# the /2 divider, with the register file 40 ps ahead of the core clock registers: the tap is
+# picked within 10 ps of its aim, and the divider adds its own delay behind it, so a level aim
+# landed clk_cfg past its insertion limit
 set divided_clocks {
-  {u_clock_generator.cfg_divider* u_axi_regfile.* clk_cfg * clk_tx 0.0}
+  {u_clock_generator.cfg_divider* u_axi_regfile.* clk_cfg * clk_tx 40.0}
 }
 
 # routing: global route keeps a share of each layer for pin access and the router's detours

@@ -165,3 +165,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 scheme = "reset"
 from = ["tx_rst_n", "cfg_rst_n"]
 reason = "asynchronous reset pins; each is asserted at once and released through a two-flop synchronizer in every domain it enters (tx_rst_n on the core clock, cfg_rst_n on the core clock and on clk_cfg)"
+
+# the register file answers every access with OKAY, unmapped addresses included
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY by the interface specification; unmapped reads return zero and unmapped writes are ignored"
+
+# registers are word-aligned and no register has a field in these bits
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+         "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]",
+         "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+         "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "the two low address bits select a byte within the word and are ignored, so unaligned addresses alias onto their word; no register has a field in data bits 4 to 7 or 24 to 31, so byte lane 3 and those bits are not read"
