@@ -82,7 +82,7 @@ place: $(BUILD)/6_place.odb $(BUILD)/placed.png
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
-finish: $(BUILD)/final.gds $(BUILD)/final.png
+finish: $(BUILD)/final.gds $(BUILD)/final.png $(BUILD)/$(LEVEL)_slow.spef
 image: $(BUILD)/placed.png
 views: $(VIEWS)/$(PARTITION).lef
 
@@ -151,6 +151,12 @@ $(BUILD)/final.png: $(BUILD)/10_finish.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen ROUTED=1 DEF=$(BUILD)/final.def IMAGE=$(abspath $(BUILD)/final_full.png) $(IMAGE_CMD) flow/image.tcl \
 	  > $(BUILD)/final_image.log 2>&1 && test -s $(BUILD)/final_full.png || { tail -20 $(BUILD)/final_image.log; exit 1; }
 	convert $(BUILD)/final_full.png -resize 800x800 -colors 32 $@
+
+# extracted parasitics of the final layout, for the project's own flat timing and clock checks
+$(BUILD)/$(LEVEL)_slow.spef: $(BUILD)/10_finish.odb flow/parasitics.tcl
+	$(LAYOUT_CMD) flow/parasitics.tcl > $(BUILD)/parasitics.log 2>&1 && test -s $@ || { tail -20 $(BUILD)/parasitics.log; exit 1; }
+
+$(BUILD)/$(LEVEL)_fast.spef: $(BUILD)/$(LEVEL)_slow.spef ;
 
 $(BUILD)/placed.png: $(BUILD)/6_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/6_place.def IMAGE=$(abspath $@) $(IMAGE_CMD) flow/image.tcl > $(BUILD)/image.log 2>&1 \

@@ -335,9 +335,22 @@ set global_route_hold_margin -1
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc hold_clock_pins {} {
+  # cfg_clk keeps its port buffer: the buffer's input leaves the clk_cfg net here and is hung
+  # on a leaf of the tree once it is built. Moving the port itself would leave the buffer
+  # driving the tree root from a leaf, a loop.
   set ::cfg_clock_port [[ord::get_db_block] findBTerm cfg_clk]
-  set ::cfg_clock_net [$::cfg_clock_port getNet]
-  $::cfg_clock_port disconnect
+  set ::cfg_clock_buffer_input ""
+  foreach iterm [[$::cfg_clock_port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set ::cfg_clock_buffer_input [[$iterm getInst] findITerm A]
+    }
+  }
+  if {$::cfg_clock_buffer_input == ""} {
+    error "cfg_clk has no port buffer"
+  }
+  set ::cfg_clock_net [$::cfg_clock_buffer_input getNet]
+  [$::cfg_clock_buffer_input getInst] setDoNotTouch 0
+  $::cfg_clock_buffer_input disconnect
 
   set ::held_partition_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -425,8 +438,9 @@ proc attach_clock_pins {} {
   if {$tap == ""} {
     set tap [list $::cfg_clock_net]
   }
-  $::cfg_clock_port connect [lindex $tap 0]
-  puts "cfg_clk on [plain_name [lindex $tap 0]], register file at [format %.1f $target] ps"
+  $::cfg_clock_buffer_input connect [lindex $tap 0]
+  [$::cfg_clock_buffer_input getInst] setDoNotTouch 1
+  puts "cfg_clk buffer on [plain_name [lindex $tap 0]], register file at [format %.1f $target] ps"
 }
 
 set clock_groups {
