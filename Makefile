@@ -193,5 +193,13 @@ $(foreach corner,slow typical fast,$(VIEWS)/$(PARTITION)_$(corner).lib): $(VIEWS
 clean:
 	rm -rf $(BUILD)
 
+# test cases written by the reference model, and the model's own tests
+.PHONY: cases model-tests
+cases:
+	python3 model/gen_cases.py
+
+model-tests:
+	python3 -m unittest discover -s model
+
 # continuous integration and the project's own checks
 include mk/ci.mk mk/checks.mk

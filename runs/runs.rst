@@ -86,3 +86,25 @@ record beside this table.
      - 0
      - 5,133.1
      - r04_partition_signoff.rst
+   * - r05
+     - working state after c892fa5
+     - dac_serializer
+     - whole sign-off, SIGNOFF FAIL
+     - +67.8 (sign-off)
+     - 0
+     - -37.0 (shift, SS); -10.6 (func, FF)
+     - -
+     - 0 (deck)
+     - 5,669.9
+     - r05_top_signoff.rst
+   * - r06
+     - b39e4f1
+     - dac_serializer
+     - GDS, own checks
+     - +15.0
+     - 0
+     - +2.7
+     - 0
+     - 0 (router)
+     - 5,855.6
+     - r06_top_rebuilt.rst
