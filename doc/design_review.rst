@@ -7,9 +7,10 @@ it and recomputing its budgets. Each row below is a fault shown by a failing
 case, and the specification carries the fix. Cases C1 to C3 come from a
 second review of the plan. The last column names the test or run that covers
 the fix. The testbench runs named there (all ten top runs and the four
-partition runs) pass in Verilator and in the simulator. The layout runs and
-the project's own checks, which cover R3 and R9 to R12 and part of C2, have
-not yet been run at sign-off.
+partition runs) pass in Verilator and in the simulator. The layout findings
+R3 and R9 to R12 were run in the whole sign-off runs r04 (partition) and r05
+(top) and the project's own checks of r06; R3 and R10 still fail there and
+stand in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +48,10 @@ not yet been run at sign-off.
      - serious
      - The insertion delays are upper limits. Every tree lands near 320 to
        330 ps, and clk_dac is never later than the staging register.
-     - own clock skew and insertion delay checks on both routed levels,
-       flat, SS and FF, not yet run at sign-off
+     - own clock skew and insertion delay checks, r06: crossing pairs within
+       50.6 ps and the word register 11 ps ahead of staging, but clk_tx
+       across the levels 165.6 ps at SS and the top flops at 394 ps, both
+       listed as misses
    * - R4
      - Partition counters released by ``tx_rst`` started D cycles after the
        top counter, so every clk_dac rose at top phase 2.
@@ -107,8 +110,8 @@ not yet been run at sign-off.
      - The outline is sized from the synthesized area plus the scan swap
        plus 10% for tree and repair, and 56% holds on the final placed
        partition.
-     - CI floorplan check and own partition area check on every partition
-       run, not yet run at sign-off
+     - CI floorplan check and own partition area check, 55.5% on the routed
+       partition (r04, r06)
    * - R10
      - Solid M7 reservation bands over the partitions kept via stacks off
        them, so each M6 strap was fed from one end over 70 um, about 4.1%
@@ -117,7 +120,8 @@ not yet been run at sign-off.
      - The reserved third is spread over the whole width as narrow bands
        between via columns.
      - static IR of the top in sign-off, CI floorplan check of the M7
-       blockage share, not yet run at sign-off
+       blockage share (33.8%); r05 reads 3.97% at the partitions against
+       2.5%, listed as a miss
    * - R11
      - The SRAM clock advance of 60 ps shrinks to about 30 ps at FF, so a
        write register beside the SRAMs met the 50 ps hold by 1 ps before OCV
@@ -125,8 +129,8 @@ not yet been run at sign-off.
      - minor
      - No write register. The write data gets its hold from the wire, and
        the addresses and controls get budgeted delay cells.
-     - hold at FF in the top's sign-off timing, own flat timing check, not
-       yet run at sign-off
+     - hold at FF in the top's sign-off timing, r05: worst SRAM pin hold
+       +9.8 ps at FF
    * - R12
      - The 60/40 split of the top-to-partition path counted from the early
        partition pin clock, leaving about 273 ps for a 420 um route that
@@ -135,7 +139,8 @@ not yet been run at sign-off.
      - The read registers stand beside the partition they feed, and the
        split counts from the partition's mean clock arrival.
      - own flat timing check at SS with the partitions' netlists and
-       parasitics, not yet run at sign-off
+       parasitics, r06: register to register paths across the levels
+       +57.9 ps, port paths listed as a miss
    * - C1
      - Idle words inserted after the skew delay lines let a gap split a block
        differently on each sub-lane. With offset 5 on sub-lane 1, five
