@@ -11,7 +11,7 @@ codes, delays each of its four DAC sub-lanes by a programmable offset and
 packs the samples into 124-sample words on its own /4 word clock. An
 AXI4-Lite register file on the /2 clock sets the scaling and offsets.
 
-![Routed top level, run r03](runs/images/r03_dac_serializer.png)
+![Routed top level with the four partitions on the east edge, run r06](runs/images/r06_dac_serializer.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the hand-off in
