@@ -888,13 +888,13 @@ def check_pins(report, layout, library, netlist, target):
                         f"{middle} {layout.microns(offset):+.3f} um from mid-height, limit {MIDDLE_TOLERANCE_UM} um")
         return
 
-    # top: each DAC port on the track of the partition pin that its net reaches
+    # top: each DAC port on the track of the partition pin that drives it through its port buffer
     faults = []
     checked = 0
     for name, centre in centres.items():
         if not east.fullmatch(name):
             continue
-        net = netlist.root(netlist.ports.get(name, name))
+        net = clock_root(netlist, library, netlist.root(netlist.ports.get(name, name)))
         targets = [(instance, pin) for instance, pin in netlist.pins_on.get(net, [])
                    if library.masters.get(netlist.instances[instance][0], {}).get("class", "").startswith("BLOCK")]
         if len(targets) != 1:
