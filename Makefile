@@ -190,6 +190,22 @@ endif
 
 $(foreach corner,slow typical fast,$(VIEWS)/$(PARTITION)_$(corner).lib): $(VIEWS)/$(PARTITION).lef ;
 
+# the top's own views for chip integration, written like the partition's, one corner a session
+ifeq ($(LEVEL),$(TOP))
+.PHONY: handoff
+handoff: $(BUILD)/views/$(TOP).lef
+
+$(BUILD)/views/$(TOP).lef: $(BUILD)/10_finish.odb flow/views.tcl $(SDC)
+	rm -f $@
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $(SDC) > $(@D)/views.sdc
+	for corner in slow typical fast; do \
+	  STAGE=views VIEWS=$(@D) CORNER=$$corner VIEW_SDC=$(@D)/views.sdc $(LAYOUT_CMD) flow/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -30 $(@D)/$$corner.log; exit 1; }; \
+	done
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(@D)/
+endif
+
 clean:
 	rm -rf $(BUILD)
 

@@ -30,19 +30,23 @@ Views
        reserved bands
      - pins on M4, supply on M5, obstructions M1 to M5
    * - Liberty
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-     - SS and FF
+     - SS, TT and FF
+     - SS, TT and FF
    * - netlist
      - Verilog, partitions as instances
      - Verilog
    * - SPEF
-     - maximum RC for SS, minimum RC for FF
+     - one extraction, written for each corner
      - the same
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-Every view is built by make from a clean checkout. Each corner's Liberty is
+Every view is built by make from a clean checkout: ``make LEVEL=dac_channel
+views`` writes the partition's under ``build/dac_channel/views`` and ``make
+LEVEL=dac_serializer handoff`` the top's under ``build/dac_serializer/views``.
+The kit has one set of extraction rules, so the SPEF of every corner holds
+the same parasitics. Each corner's Liberty is
 written in a timing session of its own, from constraints that put no driving
 cell on the clock port, so that one corner's clock-to-output does not enter
 another corner's view. The SRAM model has a typical view only, so every arc
