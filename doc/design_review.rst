@@ -9,8 +9,8 @@ second review of the plan. The last column names the test or run that covers
 the fix. The testbench runs named there (all ten top runs and the four
 partition runs) pass in Verilator and in the simulator. The layout findings
 R3 and R9 to R12 were run in the whole sign-off runs r04 (partition) and r05
-(top) and the project's own checks of r06; R3 and R10 still fail there and
-stand in the pending list.
+(top), the sign-off checks of r06 and the project's own checks of r06; R3
+still fails there and stands in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,8 @@ stand in the pending list.
      - The reserved third is spread over the whole width as narrow bands
        between via columns.
      - static IR of the top in sign-off, CI floorplan check of the M7
-       blockage share (33.8%); r05 reads 3.97% at the partitions against
-       2.5%, listed as a miss
+       blockage share (33.8%); 2.29% on the top in r06 against 2.5%, with
+       the partitions' own 0.41% (r04)
    * - R11
      - The SRAM clock advance of 60 ps shrinks to about 30 ps at FF, so a
        write register beside the SRAMs met the 50 ps hold by 1 ps before OCV

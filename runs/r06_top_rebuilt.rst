@@ -65,4 +65,25 @@ at SS. In a flat session the mean clock arrival that the port budgets count
 from is taken over both levels' registers, which moves the budgets by about
 100 ps; the cause of the remaining difference is not found.
 
+``signoff run --only slack,electrical,ir`` on this layout::
+
+   OPEN  electrical   10 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst hold39069/Y 0.3253 ns (at most 0.32)
+           fail port_buffers: 3 ports meet logic with no buffer or pad between:
+           axi_arvalid, axi_wdata[0], axi_wstrb[0]
+   OPEN  slack        35 of 42 items passed
+           fail hold/func/FF: -0.031528 ns, u_corner_turn.row_data[86] to
+           u_channel0/row_data[86]; 361 of 15375 endpoints miss
+           fail output_hold/shift/FF: -0.019522 ns, u_axi_regfile.read_data[25] to axi_rdata[25]
+   figures: setup_slack_ns=0.00576 hold_slack_ns=-0.031528 ir_drop_pct=2.2858
+
+The static drop is 2.29% (16.0 mV) against the top's 2.5%, with each
+partition counted at its own 20.4 mW, so the straps over the partitions
+closed the drop of r05. Setup passes at +5.8 ps. The shift-mode hold from
+the register file to ``config_shadow`` no longer fails. Hold into the
+partitions at FF got worse (-31.5 ps against -10.6 in r05): the top's
+shorter tree moved its read registers earlier against the partitions'
+input registers, and the hold repair at the top sees those registers only
+through the partition's view.
+
 Not run on this layout: the whole sign-off, DRC and LVS of the denser grid.

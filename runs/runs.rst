@@ -100,10 +100,10 @@ record beside this table.
    * - r06
      - b39e4f1
      - dac_serializer
-     - GDS, own checks
-     - +15.0
+     - GDS, own checks, sign-off slack, electrical, ir
+     - +5.8 (sign-off)
      - 0
-     - +2.7
+     - -31.5 (func, FF)
      - 0
      - 0 (router)
      - 5,855.6

@@ -31,8 +31,8 @@ of each run, and the records beside it give the report lines.
 
 | target (specification) | limit | `dac_channel` | `dac_serializer` | run |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +38.0 ps | +67.8 ps (r05), +15.0 ps flow estimate (r06) | r04, r05, r06 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | +7.1 ps | -10.6 ps func FF, -37.0 ps shift SS | r04, r05 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +38.0 ps | +5.8 ps | r04, r06 |
+| hold at SS and FF, 8 ps uncertainty | 0 ps | +7.1 ps | -31.5 ps func FF (miss), +13.7 ps func SS, -19.5 ps shift FF | r04, r06 |
 | SLVT share of cells | 35% | 2.2% | 29.2% | r06 |
 | partition utilization | 56% | 55.5% | | r06 |
 | channels between partitions | 12 um | | 10.8 um | r06 |
@@ -44,7 +44,7 @@ of each run, and the records beside it give the report lines.
 | clk_cfg insertion | 420 ps | | 336.5 ps | r06 |
 | clk_dac insertion | 714 ps | 524.9 ps | | r06 |
 | word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 7.6 / 6.7 ps | r06 |
-| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.41% | 3.97% (miss, r05 layout) | r04, r05 |
+| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.41% | 2.29% | r04, r06 |
 | cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r05 |
 | latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r05 |
 | divider phases after every reset and resync, words aligned | pass | | pass | r06 |
@@ -54,9 +54,9 @@ of each run, and the records beside it give the report lines.
 
 The partition's figures are from its whole sign-off run r04 (commit
 c892fa5) and the own checks of r06 on the same layout. The top's figures are
-from the whole sign-off run r05, made on a working state of the flow that no
-commit rebuilds, and from the own checks on the top rebuilt at commit
-b39e4f1 (r06). Paths that touch the SRAMs rest on the SRAM's typical-only
+from the sign-off timing, electrical and IR checks and the own checks on
+the top rebuilt at commit b39e4f1 (r06), and from the whole sign-off run
+r05, made on a working state of the flow that no commit rebuilds. Paths that touch the SRAMs rest on the SRAM's typical-only
 timing view, so their figures are estimates.
 
 ## Open items
@@ -69,11 +69,11 @@ figures and causes:
   partition's flops sit 170 to 210 ps behind its clk_tx pin, so a faster
   top tree leaves the partitions' input registers too far behind the read
   registers that feed them.
-* Static IR drop at the top, 3.97% on VDD at the partitions in r05; the grid
-  of r06 adds straps over them and has not been analysed.
-* Hold into the partitions at FF (-10.6 ps) and shift-mode hold from the
-  register file to `config_shadow` (-37.0 ps), from r05.
-* Two AXI inputs without a port buffer in r05, not checked on r06.
+* Hold into the partitions at FF (-31.5 ps, 361 endpoints) and TT, and
+  output hold of `axi_rdata` in shift mode (-19.5 ps at FF), from the
+  sign-off timing of r06.
+* Three AXI inputs without a port buffer, and two hold cells 5 ps over the
+  slew limit (r06).
 * Gate simulations of the top, which failed in r05 on assertions that fired
   before the resets had acted; the bench was corrected, and no whole run has
   repeated them.
