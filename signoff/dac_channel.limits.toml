@@ -29,3 +29,11 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: the partition's cells and taps (about 5,181 um2 when the RTL froze) at
+# 56% utilization need 9,252 um2 of core rows, 74.74 um wide in whole 0.432 um site columns by
+# 124.2 um; with the core margins that is a 9,688 um2 die. The ceiling allows one more column,
+# no growth beyond it.
+[[goal]]
+figure = "die_area_um2"
+max = 9750
