@@ -63,11 +63,14 @@ FLAT_ARGUMENTS = --sta "$(STA_CMD)" --top $(TOP) --top-netlist $(TOP_NETLIST) --
 check-flat-timing:
 	@$(RUN_CHECK) $@ $(PYTHON) scripts/flat_timing.py $(FLAT_ARGUMENTS) --out $(CHECKS_ROOT)/$@
 
-# a slack of 2 ns can't be met in the functional mode at the slow corner
+# a slack of 2 ns can't be met in the functional mode at the slow corner; the port budgets must
+# count from a top register (one level of hierarchy in its pin name), never a partition flop
 check-flat-timing-selftest:
 	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "ps below 2000 ps" \
 	  $(PYTHON) scripts/flat_timing.py $(FLAT_ARGUMENTS) --sessions func_slow --target setup_slack_ps=2000 \
 	  --out $(CHECKS_ROOT)/$@
+	@grep -E -q "port budgets on clk_tx count from [^/ ]+/[^/ ]+, nearest" $(CHECKS_ROOT)/$@/report.txt \
+	  || { echo "the port budgets of the case do not count from a top register"; exit 1; }
 
 # clock arrival at every flop, crossing pair and word clock port, one session a corner
 CLOCK_RECORDS := $(CHECKS_ROOT)/clock-arrival/slow.txt $(CHECKS_ROOT)/clock-arrival/fast.txt

@@ -25,8 +25,62 @@ if {$::env(FLAT_TOP_SPEF) != "none"} {
   set flat_parasitics "$::env(FLAT_TOP_SPEF) and $::env(FLAT_PARTITION_SPEF)"
 }
 
+# The top's sign-off times the partitions as macros, so its port budgets count from the mean clock
+# arrival at the top's own registers. Flat, at_mean_arrival would also average over the partitions'
+# flops and move every port budget by about 100 ps, so the constraints are read from a copy in which
+# top_mean_arrival takes its place and picks the reference pin from the top's registers only.
+proc top_mean_arrival {clock} {
+  set found [get_clocks $clock]
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set rise [sta::time_sta_ui [lindex [$found waveform] 0]]
+  set latencies {}
+  foreach pin [all_registers -rise_clock $found -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $::flat_instances} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $cell is_macro] || 1 in [lmap output $outputs {sta::is_clock $output}]} {
+      continue
+    }
+    set clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    if {$clock ni $clocks} {
+      continue
+    }
+    if {[llength $clocks] > 1} {
+      error "$name sees the clocks $clocks, so its $clock arrival can't be read alone"
+    }
+    dict set latencies $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2 - $rise}]
+  }
+  if {![dict size $latencies]} {
+    set ::flat_references($clock) "none 0 none"
+    return [list -clock $clock]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set ranked [lmap {name latency} $latencies {list [expr {abs($latency - $mean)}] $name}]
+  set reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  set ::flat_references($clock) [format "%.1f %d %s" $mean [dict size $latencies] $reference]
+  return [list -clock $clock -reference_pin [get_pins $reference]]
+}
+
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) == "propagated"}]
-read_sdc $::env(FLAT_SDC)
+set original [open $::env(FLAT_SDC)]
+set constraints [read $original]
+close $original
+if {[regexp {\mmean_clock_arrival\M} $constraints]} {
+  error "$::env(FLAT_SDC) reads mean_clock_arrival, which the flat run does not count from the top's registers"
+}
+regsub -all {\mat_mean_arrival\M} $constraints top_mean_arrival constraints
+set flat_sdc $flat_out/[file tail $::env(FLAT_SDC)]
+set copy [open $flat_sdc w]
+puts -nonewline $copy $constraints
+close $copy
+array set flat_references {}
+read_sdc $flat_sdc
 
 # the top's constraints see each partition as a timing view, so the word register clock of
 # every copy is defined here as the partition's own constraints define it

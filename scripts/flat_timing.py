@@ -34,6 +34,13 @@ def run():
         if corner == "slow" and mode == sessions[0][0]:
             lines.append(f"top {summary['top_netlist']}, partition {summary['partition_netlist']} in "
                          f"{' '.join(args.instances)}, parasitics {summary['parasitics']}, clocks {summary['clocks']}")
+        references = [(key[len("reference_"):], value.split()) for key, value in summary.items() if key.startswith("reference_")]
+        for clock, (mean, count, pin) in references:
+            if count == "0":
+                lines.append(f"{mode} {corner}: port budgets on {clock} count from its edge, as no top register sees it")
+            else:
+                lines.append(f"{mode} {corner}: port budgets on {clock} count from {pin}, nearest the mean arrival of "
+                             f"{mean} ps at {count} top registers, in {summary['constraints']}")
         unclocked = number(summary, "unclocked_registers", path)
         if unclocked:
             faults.append(f"{mode} {corner}: {unclocked:.0f} register clock pins see no clock")

@@ -6,6 +6,10 @@ puts $summary "partition_netlist $::env(FLAT_PARTITION_NETLIST)"
 puts $summary "parasitics $flat_parasitics"
 puts $summary "clocks $::env(FLAT_CLOCKS)"
 puts $summary "unclocked_registers [unclocked_registers]"
+puts $summary "constraints $flat_sdc"
+foreach clock [lsort [array names flat_references]] {
+  puts $summary "reference_$clock $flat_references($clock)"
+}
 
 # whole design
 foreach {kind delay} {setup max hold min} {
@@ -13,8 +17,7 @@ foreach {kind delay} {setup max hold min} {
   puts $summary "${kind}_tns_ps [format %.1f [sta::total_negative_slack -$delay]]"
 }
 
-# register to register apart from port paths, whose budgets count from the mean clock
-# arrival over the registers of both levels here
+# register to register apart from port paths
 proc worst_of {paths} {
   if {![llength $paths]} {
     return none
