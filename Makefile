@@ -218,4 +218,9 @@ model-tests:
 	python3 -m unittest discover -s model
 
 # continuous integration and the project's own checks
-include mk/ci.mk mk/checks.mk
+include mk/ci.mk mk/checks.mk mk/handoff.mk
+
+# a script of one's own in the level's environment, for reading a database: make query QUERY=file.tcl
+.PHONY: query
+query:
+	STAGE=query STAGE_DB=none $(LAYOUT_CMD) $(QUERY)

@@ -32,7 +32,7 @@ KIT_MODELS := tb/models/kit_cells.sv tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECKS_ROOT)/models/cells.v
 
 OWN_CHECKS := check-flat-timing check-clock-skew check-insertion-delay check-word-clocks check-slvt-share \
-              check-partition-area check-dividers check-scan-shift check-reset-x
+              check-partition-area check-dividers check-scan-shift check-reset-x check-pin-order
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: checks checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) clock-arrival
