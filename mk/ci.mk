@@ -47,7 +47,7 @@ $(eval $(call ci_part,ci-floorplan-partition,ci-flow))
 $(eval $(call ci_part,ci-flow-top,ci-equivalence))
 $(eval $(call ci_part,ci-early-top,ci-flow-top))
 $(eval $(call ci_part,ci-floorplan-top,ci-flow-top))
-$(eval $(call ci_part,check-floorplan-selftest,))
+$(eval $(call ci_part,check-floorplan-selftest,ci-flow-top))
 
 # sources, testbenches, coverage and mutants at both levels; open rows of the pending lists pass
 ci-signoff-partition-steps:
@@ -86,27 +86,21 @@ ci-floorplan-top-steps:
 
 # floorplan and scan targets of the placed level: the partition as global placement and the
 # stitch leave it, the top once legalized, because cells stand in the macro halos until then
-FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEFS) $(if $(filter $(TOP),$(LEVEL)),$(SRAM_LEF) $(VIEWS)/$(PARTITION).lef)
-FLOORPLAN_DEF = $(BUILD)/$(if $(filter $(TOP),$(LEVEL)),6_place,4_global_place).def
-FLOORPLAN_NETLIST = $(BUILD)/$(if $(filter $(TOP),$(LEVEL)),6_place,5_scan_stitch).v
+FLOORPLAN_STAGE = $(if $(filter $(TOP),$(1)),6_place,5_scan_stitch)
+FLOORPLAN_DB = $(BUILD)/$(call FLOORPLAN_STAGE,$(LEVEL)).odb
+FLOORPLAN_CHAINS = $(BUILD)/scan_chains.txt
+FLOORPLAN_SETTINGS =
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --netlist $(FLOORPLAN_NETLIST) \
-	  --chains $(BUILD)/scan_chains.txt --settings flow/$(LEVEL).tcl --lef $(FLOORPLAN_LEFS)
+	FLOORPLAN_DB=$(FLOORPLAN_DB) FLOORPLAN_CHAINS=$(FLOORPLAN_CHAINS) FLOORPLAN_SETTINGS=$(FLOORPLAN_SETTINGS) \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
-# the check must fail on a partition with a pin on the wrong side and an overlong chain,
-# with exactly the expected items, and must stop on a line it can't read
+# the check must fail with exactly the expected items on copies of both CI databases, each
+# broken in one way, and must stop on an unreadable database or chain file
 FLOORPLAN_CASE := tests/cases/floorplan
 
 check-floorplan-selftest-steps:
-	mkdir -p $(CI_ROOT)/floorplan
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/wrong.def --chains $(FLOORPLAN_CASE)/scan_chains.txt \
-	  --settings $(FLOORPLAN_CASE)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) > $(CI_ROOT)/floorplan/wrong.txt; \
-	  status=$$?; cat $(CI_ROOT)/floorplan/wrong.txt; test $$status = 1
-	grep '^FAIL' $(CI_ROOT)/floorplan/wrong.txt | diff $(FLOORPLAN_CASE)/expected_failures.txt -
-	sed 's/+ PLACED ( 2376 540 )/+ PLACD ( 2376 540 )/' $(FLOORPLAN_CASE)/wrong.def > $(CI_ROOT)/floorplan/unreadable.def
-	$(PYTHON) scripts/check_floorplan.py --def $(CI_ROOT)/floorplan/unreadable.def --chains $(FLOORPLAN_CASE)/scan_chains.txt \
-	  --settings $(FLOORPLAN_CASE)/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) > $(CI_ROOT)/floorplan/unreadable.txt; \
-	  status=$$?; cat $(CI_ROOT)/floorplan/unreadable.txt; test $$status = 2
-	grep -q '^ERROR  input: .*unreadable.def:[0-9]*: unknown option + PLACD' $(CI_ROOT)/floorplan/unreadable.txt
-	@echo "floorplan check: fails on the wrong partition and stops on the unreadable line, as expected"
+	rm -rf $(CI_ROOT)/floorplan
+	$(PYTHON) scripts/check_floorplan.py --build-root $(CI_BUILD) --cases $(FLOORPLAN_CASE) --out $(CI_ROOT)/floorplan \
+	  --jobs $(CI_CORES) $(foreach level,$(PARTITION) $(TOP),--level $(level) \
+	  $(CI_BUILD)/$(level)/$(call FLOORPLAN_STAGE,$(level)).odb $(CI_BUILD)/$(level)/scan_chains.txt)
