@@ -28,16 +28,16 @@ routing, power, IR drop (0.41% against the partition's 0.5%), DRC and LVS.
 ASAP7 has no LVS deck, so the LVS check traced the GDS's metal and vias to
 the cells' pins and extracted no device.
 
-The hold slack of 7 ps is thin. Flat timing of other blocks on this kit has
-read hold inside a block 4 to 6 ps worse than the block alone, so the
-project's flat timing check must confirm it at the top.
+The hold slack of 7 ps is thin, so the project's flat timing check must
+confirm the partition's hold at the top.
 
 The one surviving mutant removes ``~word_flush`` from the gearbox's row
 accept term. In the cycle of a flush the gearbox's fill state is cleared in
-any case, and every slot that such a row would write is written again by the
-next block before it is read, so no output can differ. This is reasoning,
-not a proof; the mutant is left as a survivor and the bars are met without
-it.
+any case, so the row written into the buffer is never staged unless the
+buffer later takes a row while full, which the partition's row rules exclude
+and the gearbox's overflow assertion reports. The mutant is left as a
+survivor and the bars are met without it; the closure round found neither a
+test that kills it nor a proof (see the README).
 
 Not judged by this run: flat timing across the levels, the skew and
 insertion limits across the hierarchy, and the word clock spread, which are
