@@ -69,7 +69,7 @@ include tools/tools.mk
 
 LEVEL_SCRIPTS := flow/common.tcl flow/pins.tcl flow/clocks.tcl flow/$(LEVEL).tcl
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts grt route finish image views congestion clean FORCE
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts grt shift_hold route finish image views congestion clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -136,7 +136,8 @@ $(eval $(call layout_stage,scan_stitch,5_scan_stitch,$(BUILD)/4_global_place.odb
 $(eval $(call layout_stage,place,6_place,$(BUILD)/5_scan_stitch.odb))
 $(eval $(call layout_stage,cts,7_cts,$(BUILD)/6_place.odb))
 $(eval $(call layout_stage,grt,8_grt,$(BUILD)/7_cts.odb))
-$(eval $(call layout_stage,route,9_route,$(BUILD)/8_grt.odb))
+$(eval $(call layout_stage,shift_hold,8_shift_hold,$(BUILD)/8_grt.odb constraints/$(LEVEL).shift.sdc))
+$(eval $(call layout_stage,route,9_route,$(BUILD)/8_shift_hold.odb))
 $(eval $(call layout_stage,finish,10_finish,$(BUILD)/9_route.odb))
 
 # the final layout: the routed DEF streamed with the kit's cells and the hardened blocks' GDS

@@ -238,13 +238,16 @@ proc isolate_divider {flop path_cells buffer_cell} {
 
 # delays the clock of some sinks: on each net that reaches them, they move behind one more
 # cell of their own, until their mean arrival reaches the target or passes it by a step at most
-proc delay_sinks {pattern clock target cell {limit 6}} {
+proc delay_sinks {pattern clock target cell {fine_cell ""} {limit 6}} {
   set added 0
+  set last_round {}
   for {set round 0} {$round < $limit} {incr round} {
     set now [mean [flop_arrivals $pattern $clock]]
     if {$now >= $target} {
       break
     }
+    set before_last $now
+    set last_round {}
     set groups [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] isSequential] && [string match $pattern [plain_name $inst]]} {
@@ -271,12 +274,26 @@ proc delay_sinks {pattern clock target cell {limit 6}} {
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
+      lappend last_round $buffer
       incr added
     }
     estimate_parasitics -placement
   }
+
+  # a last step that passed the target by more than half of it is taken again with the faster cell
+  set now [mean [flop_arrivals $pattern $clock]]
+  if {$fine_cell != "" && [llength $last_round]} {
+    set step [expr {$now - $before_last}]
+    if {$now - $target > $step / 2} {
+      foreach buffer $last_round {
+        $buffer swapMaster [[ord::get_db] findMaster $fine_cell]
+      }
+      estimate_parasitics -placement
+      set now [mean [flop_arrivals $pattern $clock]]
+    }
+  }
   global_connect
-  return [list $added [mean [flop_arrivals $pattern $clock]]]
+  return [list $added $now]
 }
 
 # one more cell between a clock's entry net and the root buffer of its tree, so that the whole
@@ -285,7 +302,7 @@ proc delay_sinks {pattern clock target cell {limit 6}} {
 proc delay_tree_root {entry buffers cell index {root ""}} {
   if {$root == ""} {
     foreach iterm [$entry getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $buffers
+      if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]
           && ![string match divider_clock_* [[$iterm getInst] getName]]} {
         set root $iterm
       }
@@ -305,4 +322,14 @@ proc delay_tree_root {entry buffers cell index {root ""}} {
   global_connect
   estimate_parasitics -placement
   return [$buffer findITerm A]
+}
+
+# the net of a port, or of an instance pin given as inst/pin
+proc root_net {root} {
+  set block [ord::get_db_block]
+  if {[string first / $root] < 0} {
+    return [[$block findBTerm $root] getNet]
+  }
+  lassign [split $root /] inst_name pin_name
+  return [[[$block findInst $inst_name] findITerm $pin_name] getNet]
 }

@@ -25,10 +25,12 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc open_stage {name {corners slow}} {
+proc open_stage {name {corners slow} {sdc ""}} {
   read_timing_views $corners
   read_db $::build/$name.odb
-  read_sdc $::env(SDC)
+  read_sdc [expr {$sdc == "" ? $::env(SDC) : $sdc}]
+  # repairs keep a margin to the libraries' slew limit, which sign-off reads on extracted wires
+  set_max_transition $::repair_max_slew [current_design]
   set_wire_values
   set_dont_use $::env(DONT_USE)
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -17,6 +17,14 @@ foreach pair [divider_flops] {
   set path_cells [divider_cells $flop $mux]
   move_cells_to $path_cells [net_entry $entry]
   $flop swapMaster [[ord::get_db] findMaster $divider_flop_cell]
+  foreach cell $path_cells {
+    set master [[$cell getMaster] getName]
+    if {[string match INVx*_ASAP7* $master]} {
+      $cell swapMaster [[ord::get_db] findMaster $divider_inverter_cell]
+    } elseif {[info exists divider_mux_cell] && [string match AO22x2_ASAP7* $master]} {
+      $cell swapMaster [[ord::get_db] findMaster $divider_mux_cell]
+    }
+  }
   isolate_divider $flop $path_cells $divider_side_buffer
   $clock_pin disconnect
   $bypass_pin disconnect
@@ -31,11 +39,7 @@ place_clock_entry
 hold_clock_pins
 
 # trees start at the level's own clock roots, where it names them, not at the ports ahead of them
-set tree_nets {}
-foreach pin $clock_root_pins {
-  lassign [split $pin /] inst_name pin_name
-  lappend tree_nets [[[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] getNet]
-}
+set tree_nets [lmap root $clock_root_pins {root_net $root}]
 set tree_options [expr {[llength $tree_nets] ? [list -clk_nets [lmap net $tree_nets {$net getName}]] : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$tree_options
@@ -65,7 +69,18 @@ foreach divider $dividers {
   $clock_pin connect [dict get $divider_nets [$entry getName]]
 }
 global_connect
+
+# the core tree may start later than the clock entry, where the level sets delay cells at its
+# root; the dividers and the branches that hang from the entry stay where they are
+set delay_root ""
+for {set index 0} {$index < $core_tree_delay_cells} {incr index} {
+  set delay_root [delay_tree_root [root_net [lindex $clock_root_pins 0]] $clock_buffers $clock_root_delay_cell $index $delay_root]
+}
+
+# registers on a tree of their own land where the level aims them
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+land_held_registers
 estimate_parasitics -placement
 
 # each divided clock is then moved down the core clock tree until its registers land a set
@@ -73,6 +88,7 @@ estimate_parasitics -placement
 foreach setting $divided_clocks {
   lassign $setting divider_pattern registers clock reference reference_clock lead
   set shift [expr {[mean [flop_arrivals $reference $reference_clock]] - $lead - [mean [flop_arrivals $registers $clock]]}]
+  puts "$clock: [format %.1f $shift] ps before its aim"
   set moved [lsearch -all -inline -index 0 -glob [lmap divider $dividers {list [plain_name [lindex $divider 0]] {*}$divider}] $divider_pattern]
   if {![llength $moved]} {
     continue
@@ -93,11 +109,11 @@ foreach setting $divided_clocks {
       incr delayed
     }
     puts "$clock: $delayed cells at the root of $reference_clock"
-    lassign [delay_sinks $reference $reference_clock $target $clock_delay_cell] count reached
+    lassign [delay_sinks $reference $reference_clock $target $clock_delay_cell $clock_delay_fine_cell] count reached
     puts "$clock: $count cells delay $reference to [format %.1f $reached] ps, registers at [format %.1f [expr {$target - $lead}]] ps"
     continue
   }
-  if {$shift < 5.0} {
+  if {$shift < $divided_clock_window} {
     puts "$clock: registers within [format %.1f $shift] ps of their aim, dividers stay at the entry"
     continue
   }
@@ -117,6 +133,31 @@ foreach setting $divided_clocks {
   estimate_parasitics -placement
 }
 
+# in shift mode the bypass skips the divider flop, so it takes a later tap: the registers then
+# land the lead after their functional arrival, at the core clock registers' mean, and the ports
+# timed against that mean keep their hold
+foreach setting $divided_clocks {
+  lassign $setting divider_pattern registers clock reference reference_clock lead
+  foreach divider $dividers {
+    lassign $divider flop clock_pin bypass_pin
+    if {![string match $divider_pattern [plain_name $flop]]} {
+      continue
+    }
+    set mux [$bypass_pin getInst]
+    set functional [clock_arrival [get_pins [$mux getName]/Y] $clock]
+    if {$functional == ""} {
+      puts "$clock: bypass of [plain_name $flop] stays at the entry, its mux carries another clock"
+      continue
+    }
+    set bypass_target [expr {$functional + $lead - $bypass_mux_delay}]
+    set bypass_tap [nearest_tap [tree_taps $reference_clock] [center_of [$mux getBBox]] $bypass_target 10.0]
+    $bypass_pin disconnect
+    $bypass_pin connect [lindex $bypass_tap 0]
+    puts "$clock: bypass of [plain_name $flop] on [plain_name [lindex $bypass_tap 0]] at [lindex $bypass_tap 1] ps"
+  }
+}
+estimate_parasitics -placement
+
 attach_clock_pins
 detailed_placement
 
@@ -133,6 +174,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 # the hold cells of the kit, which the general list leaves out, serve hold repair only
 unset_dont_use $hold_cells
+pad_input_ports $padded_input_ports $hold_cells [expr {$hold_margin + $input_pad_margin}] {estimate_parasitics -placement}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement

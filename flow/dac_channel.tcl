@@ -120,30 +120,45 @@ set macro_grids {}
 
 # clock tree: the core clock from the west entry, the word clock from its divider beside it
 set clock_wire_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 32
-set divider_flop_cell SDFHx4_ASAP7_75t_L
+set divider_flop_cell SDFHx4_ASAP7_75t_SL
 set divider_side_buffer BUFx2_ASAP7_75t_L
-set divider_clock_buffer BUFx8_ASAP7_75t_L
+set divider_clock_buffer BUFx8_ASAP7_75t_SL
+set divider_inverter_cell INVx4_ASAP7_75t_SL
+set divider_mux_cell AO22x2_ASAP7_75t_SL
 set entry_divider u_word_clock.clk_dac_divider*
 set clock_delay_cell BUFx8_ASAP7_75t_L
 set clock_delay_step 28.0
+set clock_delay_fine_cell BUFx8_ASAP7_75t_SL
 set clock_root_delay_cell BUFx12_ASAP7_75t_L
-set clock_spread_limit 72.0
+set clock_spread_limit 1000.0
+set divided_clock_window 5.0
+set bypass_mux_delay 15.0
 set clock_root_pins {}
 set delay_core_registers 1
 set clock_max_skew 40
+set repair_max_slew 290
 set setup_margin 10
 set hold_margin 15
 set routed_hold_margin 5
+set routed_hold_options {}
 set global_route_hold_margin 15
+set shift_hold_repair 0
+set shift_hold_margin 0
+set padded_input_ports {}
+set core_tree_delay_cells 0
+set input_pad_margin 0.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc hold_clock_pins {} {
 }
 
 proc attach_clock_pins {} {
+}
+
+proc land_held_registers {} {
 }
 
 set clock_groups {
@@ -154,9 +169,11 @@ set clock_groups {
 }
 set clock_macro_pins {}
 
-# the word clock dividers, with the word register a little ahead of the staging registers
+# the word clock dividers; the staging registers wait behind delay cells until they reach the word
+# register less 8 ps, so that a cell's step of about 28 ps lands them on either side of it. Hold
+# from staging to the word register then rests on the staging flop's clock-to-output, at least 20 ps.
 set divided_clocks {
-  {u_word_clock.clk_dac*_divider* u_word_register.* clk_dac *u_skew_delay_line.staged* clk_tx 0.0}
+  {u_word_clock.clk_dac*_divider* u_word_register.* clk_dac *u_skew_delay_line.staged* clk_tx -8.0}
 }
 
 # routing: global route keeps a share of each layer for pin access and the router's detours
@@ -171,3 +188,4 @@ set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL 
 
 proc place_clock_entry {} {
 }
+

@@ -308,30 +308,55 @@ set macro_grids {
 
 # clock tree: core clock tree from the root mux at the west port, with the SRAM clock pins as its
 # sinks, where the tree builder clocks them ahead of the registers; the partitions on a branch of
-# their own, and cfg_clk on the register file's leaves
+# their own, and cfg_clk on the register file's leaves. Every clock cell is SLVT.
 set clock_wire_layer M6
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 32
-set divider_flop_cell SDFHx4_ASAP7_75t_L
+set divider_flop_cell SDFHx4_ASAP7_75t_SL
 set divider_side_buffer BUFx2_ASAP7_75t_L
-set divider_clock_buffer BUFx8_ASAP7_75t_L
+set divider_clock_buffer BUFx8_ASAP7_75t_SL
+set divider_inverter_cell INVx4_ASAP7_75t_SL
+set divider_mux_cell AO22x2_ASAP7_75t_SL
 set entry_divider u_clock_generator.cfg_divider*
 set clock_delay_cell BUFx8_ASAP7_75t_L
 set clock_delay_step 28.0
+set clock_delay_fine_cell BUFx8_ASAP7_75t_SL
 set clock_root_delay_cell BUFx12_ASAP7_75t_L
+# two cells at the root of the core tree land the top's registers about 35 ps later, nearer the
+# partitions' registers, whose branch hangs from the root mux ahead of them; the top's insertion
+# stays under its limit (305 ps latest without them, run r10)
+set core_tree_delay_cells 2
 set clock_spread_limit 72.0
+set divided_clock_window 60.0
+set bypass_mux_delay 15.0
 set clock_root_pins {u_clock_generator.u_root_mux.u_mux/Y u_clock_generator.u_cfg_mux.u_mux/Y}
+
+# the shaper input registers get a tree of their own, whose root joins the core clock tree where
+# they land a lead ahead of the mean arrival of the other registers: their inputs' minimum delay of
+# 0 ps counts from that mean, and registers at the mean took about 2.7 hold cells an input (5,515
+# on in_data, run r09)
+set input_registers u_input_port.entry_data*
+set input_register_lead 45.0
+lappend clock_root_pins input_clock_root/Y
+set padded_input_ports {in_*}
+set input_pad_margin 8.0
 set delay_core_registers 0
 set clock_max_skew 50
 set partition_branch_offset 6.0
 set partition_trunk_repeaters 2
-set partition_trunk_cell BUFx16f_ASAP7_75t_L
-set partition_leaf_cell BUFx16f_ASAP7_75t_L
+set partition_trunk_cell BUFx16f_ASAP7_75t_SL
+set partition_leaf_cell BUFx16f_ASAP7_75t_SL
+set repair_max_slew 290
 set setup_margin 10
 set hold_margin 2
-set routed_hold_margin -1
+set routed_hold_margin 3
+# on the routes hold repair pads only the ends that miss: padding those that met narrowly put a
+# second cell on 557 of the padded shaper inputs
+set routed_hold_options -hold_missed_only
 set global_route_hold_margin -1
+set shift_hold_repair 1
+set shift_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc hold_clock_pins {} {
@@ -352,9 +377,33 @@ proc hold_clock_pins {} {
   [$::cfg_clock_buffer_input getInst] setDoNotTouch 0
   $::cfg_clock_buffer_input disconnect
 
+  set block [ord::get_db_block]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] input_clock_root]
+  set net [odb::dbNet_create $block input_clock]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $::input_registers [plain_name $inst]]} {
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+      lassign [center_of [$inst getBBox]] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      incr count
+    }
+  }
+  move_cells_to [list $root] [list [expr {$x / $count}] [expr {$y / $count}]]
+  $root setPlacementStatus PLACED
+  set ::input_clock_root $root
+
   set ::held_partition_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] == "dac_channel"} {
+    set master [[$inst getMaster] getName]
+    if {$master == "dac_channel"} {
       set pin [$inst findITerm clk_tx]
       lappend ::held_partition_pins $pin
       $pin disconnect
@@ -374,7 +423,8 @@ proc new_clock_buffer {cell name x y input} {
 }
 
 # the four partitions hang on a branch of their own from the root: repeaters east along the
-# trunk, then an H of equal halves, so that the four clock pins see equal wire and cells
+# trunk, then an H of equal halves whose cells stand midway between two clock pins, so that the
+# four pins see equal wire and cells
 proc partition_branch {root_net} {
   set pins {}
   foreach pin $::held_partition_pins {
@@ -398,40 +448,74 @@ proc partition_branch {root_net} {
   foreach half {0 1} {
     set low [lindex $pins [expr {2 * $half}]]
     set high [lindex $pins [expr {2 * $half + 1}]]
-    set side [new_clock_buffer $::partition_trunk_cell partition_branch_$half $x [expr {([lindex $low 2] + [lindex $high 2]) / 2}] $centre]
+    set side [new_clock_buffer $::partition_leaf_cell partition_branch_$half $x [expr {([lindex $low 2] + [lindex $high 2]) / 2}] $centre]
     foreach pin [list $low $high] {
-      set leaf [new_clock_buffer $::partition_leaf_cell partition_leaf_[plain_name [[lindex $pin 0] getInst]] $x [lindex $pin 2] $side]
-      [lindex $pin 0] connect $leaf
+      [lindex $pin 0] connect $side
     }
   }
   global_connect
 }
 
-# the partition branch is wire delay for the most part: it runs on M6 and M7 at 0.16 um, the
-# first width above the minimum in their width tables
+# the partition branch is wire delay for the most part: it runs on M6 and M7 at their minimum
+# width, since sign-off extracts a wider rule at that width too and the flow's timing must agree
 set clock_trunk_layers M6-M7
-set clock_trunk_width {M6:M7 0.16}
-set clock_trunk_spacing {M6:M7 0.08}
 
-proc widen_partition_branch {} {
-  create_ndr -name clock_trunk -width $::clock_trunk_width -spacing $::clock_trunk_spacing
+proc route_partition_branch {} {
   set trunks 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
     if {[$net getSigType] == "CLOCK" && [string match partition_* $name]} {
-      assign_ndr -ndr clock_trunk -net $name
       set_net_routing -layers $::clock_trunk_layers [get_nets $name]
       incr trunks
     }
   }
-  puts "partition branch: $trunks nets on $::clock_trunk_layers, [lindex $::clock_trunk_width 1] um wide"
+  puts "partition branch: $trunks nets on $::clock_trunk_layers"
+}
+
+# the input registers' tree first hangs on the root mux, to measure it, then on the tap that lands
+# it the lead ahead of the other registers
+proc land_held_registers {} {
+  set root_mux [[ord::get_db_block] findInst u_clock_generator.u_root_mux.u_mux]
+  set entry [[$root_mux findITerm Y] getNet]
+  set input [$::input_clock_root findITerm A]
+  $input connect $entry
+  estimate_parasitics -placement
+  set others {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match $::input_registers $name]
+        && ![string match u_axi_regfile.* $name] && ![string match *divider* $name]} {
+      lappend others $inst
+    }
+  }
+  set step [expr {max(1, [llength $others] / 400)}]
+  set times {}
+  for {set index 0} {$index < [llength $others]} {incr index $step} {
+    set time [clock_arrival [get_pins [[lindex $others $index] getName]/CLK] clk_tx]
+    if {$time != ""} {
+      lappend times $time
+    }
+  }
+  set aim [expr {[mean $times] - $::input_register_lead}]
+  set now [mean [flop_arrivals $::input_registers clk_tx]]
+  set entry_time [clock_arrival [get_pins [$::input_clock_root getName]/A] clk_tx]
+  # a tap of the input registers' own tree would close a loop
+  set taps [lsearch -all -inline -not -glob [lmap tap [tree_taps clk_tx] {list [[lindex $tap 0] getName] {*}$tap}] *input_clock*]
+  set tap [nearest_tap [lmap tap $taps {lrange $tap 1 end}] [center_of [$::input_clock_root getBBox]] [expr {$entry_time + $aim - $now}] 8.0]
+  if {$aim > $now + 4.0 && $tap != ""} {
+    $input disconnect
+    $input connect [lindex $tap 0]
+    estimate_parasitics -placement
+  }
+  puts "input registers at [format %.1f [mean [flop_arrivals $::input_registers clk_tx]]] ps, aim [format %.1f $aim] ps"
 }
 
 proc attach_clock_pins {} {
   set root_mux [[ord::get_db_block] findInst u_clock_generator.u_root_mux.u_mux]
   partition_branch [[$root_mux findITerm Y] getNet]
-  widen_partition_branch
+  route_partition_branch
   estimate_parasitics -placement
+
 
   set target [mean [flop_arrivals u_axi_regfile.* clk_cfg]]
   set tap [nearest_tap [tree_taps clk_cfg] [center_of [$::cfg_clock_port getBBox]] $target 10.0]
@@ -474,12 +558,17 @@ set routing_adjustments {
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL}
 
-# the root clock mux stands at the clk_tx port, so that the trunk starts there
+# the root clock mux stands at the clk_tx port, so that the trunk starts there, and is SLVT like
+# the rest of the clock cells
 proc place_clock_entry {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match u_clock_generator.u_root_mux.* [plain_name $inst]]} {
       lappend cells $inst
+      set master [[$inst getMaster] getName]
+      if {[string match *_ASAP7_75t_L $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+      }
     }
   }
   move_cells_to $cells [center_of [[[ord::get_db_block] findBTerm clk_tx] getBBox]]

@@ -23,7 +23,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # the hold cells of the kit, which the general list leaves out, serve hold repair only
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $global_route_hold_margin
+pad_input_ports $padded_input_ports $hold_cells [expr {$global_route_hold_margin + $input_pad_margin}] {estimate_parasitics -global_routing}
+repair_timing -hold -hold_margin $global_route_hold_margin {*}$routed_hold_options
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/8_grt.congestion_repaired.rpt

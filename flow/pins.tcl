@@ -81,11 +81,14 @@ proc align_pins {ports edge layer} {
   puts "pins: [llength $ports] on the $edge edge aligned to block pins"
 }
 
-# a buffer at each port whose net reaches logic directly, kept through the repairs; ports that
-# meet only registers, buffers or inverters, and clock inputs, stay as they are
+# a buffer at each port whose net reaches anything but registers, macros and inverters, kept
+# through the repairs. Where the netlist already has a lone buffer on the port, that buffer is kept
+# instead, since repair would otherwise remove it and leave the port on logic. Clock inputs stay
+# as they are.
 proc buffer_logic_ports {cell} {
   set block [ord::get_db_block]
   set added 0
+  set kept 0
   set clock_ports {scan_clk}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -100,14 +103,28 @@ proc buffer_logic_ports {cell} {
     if {[$bterm getName] in $clock_ports && [$bterm getIoType] != "OUTPUT"} {
       continue
     }
+    if {[$net isDoNotTouch]} {
+      continue
+    }
     set logic 0
+    set buffers {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} {
+      if {![$master isSequential] && ![$master isBlock] && ![string match INVx* [$master getName]]} {
         set logic 1
+      }
+      if {[string match BUFx* [$master getName]]} {
+        lappend buffers [$iterm getInst]
       }
     }
     if {!$logic} {
+      continue
+    }
+
+    # a port whose net holds only a buffer of the netlist keeps that buffer
+    if {[llength [$net getITerms]] == 1 && [llength $buffers] == 1} {
+      [lindex $buffers 0] setDoNotTouch 1
+      incr kept
       continue
     }
     set name port_buffer_$added
@@ -135,5 +152,82 @@ proc buffer_logic_ports {cell} {
     incr added
   }
   global_connect
-  puts "ports: $added buffers at ports that met logic"
+  puts "ports: $added buffers at ports that met logic, $kept buffers of the netlist kept at their ports"
+}
+
+# an input whose registers miss hold gets one hold cell, the smallest of the list that covers
+# the miss at both corners, and each later stage sizes that cell up where the miss has grown.
+# Hold repair would string several small cells on the input instead, one a stage, as the clock
+# arrivals move between the estimates.
+proc input_slack {net} {
+  tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {get_property $pin slack_min}]
+}
+
+proc pad_input_ports {patterns cells aim estimate} {
+  if {![llength $patterns]} {
+    return
+  }
+
+  # slacks are read for every port before any cell goes in, so that timing is updated once
+  set pads {}
+  set missed {}
+  foreach port [get_ports $patterns] {
+    set net [get_full_name [get_nets -of_objects $port]]
+    set pad ""
+    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[string match hold* $cell]} {
+        set pad $cell
+      }
+    }
+    if {$pad != ""} {
+      [[ord::get_db_block] findInst $pad] setDoNotTouch 0
+      set master [get_property [get_cells $pad] ref_name]
+      lappend pads [list $pad [get_full_name [get_nets -of_objects [get_pins $pad/Y]]] [lsearch $cells $master]]
+    } elseif {[llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]] && [input_slack $net] < $aim} {
+      lappend missed $net
+    }
+  }
+  foreach net $missed {
+    set cell [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets $net] \
+      -buffer_name hold_input_[llength $pads] -net_name hold_input_[llength $pads]_net]
+    set name [get_full_name $cell]
+    lappend pads [list $name [get_full_name [get_nets -of_objects [get_pins $name/Y]]] 0]
+  }
+  {*}$estimate
+
+  # each pass moves the pads that still miss one size up
+  set grown 0
+  for {set pass 1} {$pass < [llength $cells]} {incr pass} {
+    set grow {}
+    set next {}
+    foreach pad $pads {
+      lassign $pad name net size
+      if {[input_slack $net] < $aim && $size + 1 < [llength $cells]} {
+        incr size
+        lappend grow [list $name [lindex $cells $size]]
+      }
+      lappend next [list $name $net $size]
+    }
+    foreach change $grow {
+      replace_cell [get_cells [lindex $change 0]] [lindex $change 1]
+    }
+    incr grown [llength $grow]
+    set pads $next
+    {*}$estimate
+    if {![llength $grow]} {
+      break
+    }
+  }
+
+  # the pads are kept from the repairs, which would size them for area
+  set sizes [dict create]
+  set short 0
+  foreach pad $pads {
+    lassign $pad name net size
+    dict incr sizes [get_property [get_cells $name] ref_name]
+    incr short [expr {[input_slack $net] < $aim}]
+    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  }
+  puts "input hold cells: [llength $pads], [llength $missed] new, $grown sized up ([join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]), $short still under [format %.1f $aim] ps"
 }

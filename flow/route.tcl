@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/pins.tcl
 source flow/clocks.tcl
 set ::clock_tree_built 1
-open_stage 8_grt {slow fast}
+open_stage 8_shift_hold {slow fast}
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -16,7 +16,8 @@ detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
 global_route -start_incremental
 extract_parasitics -for_timing
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $routed_hold_margin
+pad_input_ports $padded_input_ports $hold_cells $routed_hold_margin {}
+repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
