@@ -174,11 +174,12 @@ ifeq ($(LEVEL),$(TOP))
 $(VIEWS)/$(PARTITION).lef: FORCE
 	$(MAKE) LEVEL=$(PARTITION) views
 else
-$(VIEWS)/$(PARTITION).sum: $(BUILD)/10_finish.odb flow/views.tcl $(SDC) FORCE
+$(VIEWS)/$(PARTITION).sum: $(BUILD)/10_finish.odb flow/views.tcl $(SDC) constraints/$(PARTITION).shift.sdc FORCE
 	$(call input_sum,$(LAYOUT_CMD) $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST))
 
 # from the routed layout with extracted wires, one corner a session, and from constraints
-# without the driving cells that would count in every arc
+# without the driving cells that would count in every arc; the shift-mode timing views, whose
+# word register is clocked through the divider bypass, beside them
 $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION).sum
 	rm -f $@
 	grep -v '^ *set_driving_cell' $(SDC) > $(VIEWS)/views.sdc
@@ -186,17 +187,24 @@ $(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION).sum
 	  STAGE=views CORNER=$$corner VIEW_SDC=$(VIEWS)/views.sdc $(LAYOUT_CMD) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	    || { tail -30 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
+	grep -v '^ *set_driving_cell' constraints/$(PARTITION).shift.sdc > $(VIEWS)/views_shift.sdc
+	for corner in slow fast; do \
+	  STAGE=views CORNER=$$corner VIEW_MODE=shift VIEW_SDC=$(VIEWS)/views_shift.sdc $(LAYOUT_CMD) flow/views.tcl \
+	    > $(VIEWS)/shift_$$corner.log 2>&1 || { tail -30 $(VIEWS)/shift_$$corner.log; exit 1; }; \
+	done
 	cp constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc $(VIEWS)/
 endif
 
 $(foreach corner,slow typical fast,$(VIEWS)/$(PARTITION)_$(corner).lib): $(VIEWS)/$(PARTITION).lef ;
 
-# the top's own views for chip integration, written like the partition's, one corner a session
-ifeq ($(LEVEL),$(TOP))
+# the top's own views for chip integration, written like the partition's, one corner a session;
+# the hand-off adds the partition's views, the final layouts, the pin orders and the DAC timing view
 .PHONY: handoff
-handoff: $(BUILD)/views/$(TOP).lef
+ifeq ($(LEVEL),$(TOP))
+handoff: $(BUILD)/views/$(TOP).lef $(BUILD)/final.gds $(BUILD)/$(TOP)_slow.spef
+	$(MAKE) --no-print-directory pin-order dac-timing
 
-$(BUILD)/views/$(TOP).lef: $(BUILD)/10_finish.odb flow/views.tcl $(SDC)
+$(BUILD)/views/$(TOP).lef: $(BUILD)/10_finish.odb flow/views.tcl $(SDC) constraints/$(TOP).shift.sdc
 	rm -f $@
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $(SDC) > $(@D)/views.sdc
@@ -204,8 +212,33 @@ $(BUILD)/views/$(TOP).lef: $(BUILD)/10_finish.odb flow/views.tcl $(SDC)
 	  STAGE=views VIEWS=$(@D) CORNER=$$corner VIEW_SDC=$(@D)/views.sdc $(LAYOUT_CMD) flow/views.tcl > $(@D)/$$corner.log 2>&1 \
 	    || { tail -30 $(@D)/$$corner.log; exit 1; }; \
 	done
+	grep -v '^ *set_driving_cell' constraints/$(TOP).shift.sdc > $(@D)/views_shift.sdc
+	for corner in slow fast; do \
+	  STAGE=views VIEWS=$(@D) CORNER=$$corner VIEW_MODE=shift VIEW_SDC=$(@D)/views_shift.sdc $(LAYOUT_CMD) flow/views.tcl \
+	    > $(@D)/shift_$$corner.log 2>&1 || { tail -30 $(@D)/shift_$$corner.log; exit 1; }; \
+	done
 	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(@D)/
+else
+handoff:
+	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
+
+# both levels built, signed off and put through the own checks; every step runs, and the target
+# fails unless each sign-off ends in SIGNOFF PASS and every own check passes
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=$(PARTITION) finish views
+	$(MAKE) LEVEL=$(TOP) finish handoff
+	@failed=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$level.log 2>&1; \
+	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$level.log | tail -1); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	test $$failed = 0
 
 clean:
 	rm -rf $(BUILD)
@@ -225,3 +258,8 @@ include mk/ci.mk mk/checks.mk mk/handoff.mk
 .PHONY: query
 query:
 	STAGE=query STAGE_DB=none $(LAYOUT_CMD) $(QUERY)
+
+# placed cells of each level by origin, for the sizes in the specification
+.PHONY: cell-counts
+cell-counts:
+	$(PYTHON) scripts/cell_counts.py --level $(PARTITION)=$(PARTITION_NETLIST) --level $(TOP)=$(TOP_NETLIST)

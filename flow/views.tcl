@@ -11,6 +11,12 @@ set_wire_values
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(RCX_RULES)
 extract_parasitics -for_timing
+# shift-mode views take their own names and leave the layout views alone
+if {[info exists ::env(VIEW_MODE)]} {
+  set name ${level}_$::env(VIEW_MODE)_$corner
+  write_timing_model -library_name $name $views/$name.lib
+  exit
+}
 write_spef $views/${level}_$corner.spef
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
