@@ -36,6 +36,18 @@ proc open_stage {name {corners slow} {sdc ""}} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# late derates on the level's long clock branches, for the flow's last hold repair alone: its
+# delay calculation puts their far ends earlier than sign-off's does on the same wires. They
+# make the launches from those branches late as well, so no setup repair may follow them.
+proc derate_clock_branches {} {
+  lassign $::clock_branch_derate pattern net_derate cell_derate
+  if {$pattern == "" || ![llength [get_nets -quiet $pattern]]} {
+    return
+  }
+  set_timing_derate -late -net_delay $net_derate [get_nets $pattern]
+  set_timing_derate -late -cell_delay $cell_derate [get_cells $pattern]
+}
+
 proc save_stage {} {
   write_db $::build/$::env(STAGE_DB).odb
 }

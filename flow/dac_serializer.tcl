@@ -337,9 +337,11 @@ set clock_root_pins {u_clock_generator.u_root_mux.u_mux/Y u_clock_generator.u_cf
 # 0 ps counts from that mean, and registers at the mean took about 2.7 hold cells an input (5,515
 # on in_data, run r09)
 set input_registers u_input_port.entry_data*
-set input_register_lead 45.0
+set input_register_lead 50.0
 lappend clock_root_pins input_clock_root/Y
-set padded_input_ports {in_*}
+# in_valid and in_start feed logic as well as registers, and a hold cell at their ports slowed
+# that logic by 90 ps, so they are left to hold repair
+set padded_input_ports {in_data*}
 set input_pad_margin 8.0
 set delay_core_registers 0
 set clock_max_skew 50
@@ -354,9 +356,13 @@ set routed_hold_margin 3
 # on the routes hold repair pads only the ends that miss: padding those that met narrowly put a
 # second cell on 557 of the padded shaper inputs
 set routed_hold_options -hold_missed_only
+# the shaper inputs missed hold by up to 4 ps at FF at sign-off with pads aimed at the routed
+# margin (run r10), so their pads aim further
+set routed_input_pad_margin 10.0
 set global_route_hold_margin -1
 set shift_hold_repair 1
-set shift_hold_margin 5
+set shift_hold_margin 15
+set shift_input_pad_margin 15.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc hold_clock_pins {} {
@@ -459,6 +465,10 @@ proc partition_branch {root_net} {
 # the partition branch is wire delay for the most part: it runs on M6 and M7 at their minimum
 # width, since sign-off extracts a wider rule at that width too and the flow's timing must agree
 set clock_trunk_layers M6-M7
+# the flow's delay calculation put the partition pins 15.6 ps earlier than sign-off did at FF on
+# the same extracted branch (177.7 against 193.3 ps, run r10), and hold into the partitions then
+# failed by 11 ps at sign-off; these late derates bring the flow's figure to sign-off's
+set clock_branch_derate {partition_* 1.20 1.10}
 
 proc route_partition_branch {} {
   set trunks 0

@@ -15,8 +15,9 @@ detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
 # cells are then routed
 global_route -start_incremental
 extract_parasitics -for_timing
+derate_clock_branches
 unset_dont_use $hold_cells
-pad_input_ports $padded_input_ports $hold_cells $routed_hold_margin {}
+pad_input_ports $padded_input_ports $hold_cells [expr {$routed_hold_margin + $routed_input_pad_margin}] {}
 repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
 set_dont_use $hold_cells
 detailed_placement

@@ -16,7 +16,7 @@ if {$shift_hold_repair} {
   estimate_parasitics -global_routing
   report_worst_slack -min
   unset_dont_use $hold_cells
-  pad_input_ports $padded_input_ports $hold_cells [expr {$shift_hold_margin + $input_pad_margin}] {estimate_parasitics -global_routing}
+  pad_input_ports $padded_input_ports $hold_cells [expr {$shift_hold_margin + $shift_input_pad_margin}] {estimate_parasitics -global_routing}
   repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
   set_dont_use $hold_cells
   detailed_placement
