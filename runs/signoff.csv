@@ -6,7 +6,7 @@ dac_channel,excepted_endpoints,0
 dac_channel,exceptions,4
 dac_channel,hold_slack_ns,0.00706
 dac_channel,period_ns,0.888889
-dac_channel,power_mw,20.3852
+dac_channel,power_mw,20.9442
 dac_channel,setup_slack_ns,0.037981
 dac_channel,synth_cells,29979
 dac_channel,timed_endpoints,29236
