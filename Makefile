@@ -172,7 +172,9 @@ congestion: $(BUILD)/6_place.odb flow/congestion.tcl
 # the partition's abstract and timing views, for the top; the top asks the partition's own make
 ifeq ($(LEVEL),$(TOP))
 $(VIEWS)/$(PARTITION).lef: FORCE
-	$(MAKE) LEVEL=$(PARTITION) views
+	$(MAKE) LEVEL=$(PARTITION) finish views
+
+$(MACRO_GDS): $(VIEWS)/$(PARTITION).lef ;
 else
 $(VIEWS)/$(PARTITION).sum: $(BUILD)/10_finish.odb flow/views.tcl $(SDC) constraints/$(PARTITION).shift.sdc FORCE
 	$(call input_sum,$(LAYOUT_CMD) $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST))

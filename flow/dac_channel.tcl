@@ -150,6 +150,7 @@ set shift_hold_margin 0
 set shift_input_pad_margin 0.0
 set routed_input_pad_margin 0.0
 set clock_branch_derate {}
+set abstract_free_layer {}
 set padded_input_ports {}
 set core_tree_delay_cells 0
 set input_pad_margin 0.0

@@ -241,6 +241,7 @@ proc buffer_partition_outputs {ports} {
 set via_column_pitch 12.288
 set via_column_offset 8.192
 set reserved_m7_share [expr {1.0 / 3}]
+set abstract_free_layer M7
 
 proc via_columns {} {
   set columns {}
