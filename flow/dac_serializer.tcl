@@ -468,8 +468,10 @@ proc partition_branch {root_net} {
 set clock_trunk_layers M6-M7
 # the flow's delay calculation put the partition pins 15.6 ps earlier than sign-off did at FF on
 # the same extracted branch (177.7 against 193.3 ps, run r10), and hold into the partitions then
-# failed by 11 ps at sign-off; these late derates bring the flow's figure to sign-off's
-set clock_branch_derate {partition_* 1.20 1.10}
+# failed by 11 ps at sign-off. Derates of 1.20 and 1.10, which matched the two at u_channel0,
+# still left three row_data pins of u_channel2 and u_channel3 2.5 ps short (run r11), so the
+# flow now times the branch about 10 ps later than sign-off does
+set clock_branch_derate {partition_* 1.30 1.15}
 
 proc route_partition_branch {} {
   set trunks 0
