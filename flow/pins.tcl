@@ -81,10 +81,11 @@ proc align_pins {ports edge layer} {
   puts "pins: [llength $ports] on the $edge edge aligned to block pins"
 }
 
-# a buffer at each port whose net reaches anything but registers, macros and inverters, kept
-# through the repairs. Where the netlist already has a lone buffer on the port, that buffer is kept
-# instead, since repair would otherwise remove it and leave the port on logic. Clock inputs stay
-# as they are.
+# a buffer at each port whose net reaches anything but registers and macros, kept through the
+# repairs. An inverter counts as logic, since repair may rebuild it into the gate it drives and
+# leave the port on that gate (in_start, run r11). Where the netlist already has a lone buffer
+# on the port, that buffer is kept instead, since repair would otherwise remove it and leave the
+# port on logic. Clock inputs stay as they are.
 proc buffer_logic_ports {cell} {
   set block [ord::get_db_block]
   set added 0
@@ -110,7 +111,7 @@ proc buffer_logic_ports {cell} {
     set buffers {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && ![$master isBlock] && ![string match INVx* [$master getName]]} {
+      if {![$master isSequential] && ![$master isBlock]} {
         set logic 1
       }
       if {[string match BUFx* [$master getName]]} {
