@@ -30,20 +30,20 @@ Levels and units
    * - level
      - module
      - instances
-     - planned cells
      - synthesized cells
+     - placed cells (Sizes)
      - routing layers
    * - top
      - ``dac_serializer``
      - one
-     - 19,000 and 16 SRAMs
-     - 17,693 and 16 SRAMs (first synthesis)
+     - 17,693 and 16 SRAMs
+     - 44,200 and 16 SRAMs
      - M1 to M7, one third of M7 reserved
    * - partition
      - ``dac_channel``
      - ``u_channel0`` to ``u_channel3`` (XI, XQ, YI, YQ)
-     - 25,000 each
      - 29,979 each (run r01)
+     - 35,400 each
      - M1 to M5
 
 The partition is hardened once and placed four times. It takes no parameter
@@ -646,20 +646,16 @@ Write and read paths
 
 There is no write register. The rotator drives the data pins of both banks of
 a pair straight from the input register, and the wire to the banks gives the
-write data its SRAM hold. SRAM clock pins are balanced about 60 ps ahead of
-the read registers, which helps the read path and costs the write side. The
-advance shrinks to about 30 ps at the fast corner, so the addresses and
-controls from the centre channel, which have little wire, get budgeted delay
-cells for the 50 ps SRAM hold. The read path budget at the slow corner is
-planned as follows:
+write data its SRAM hold. SRAM clock pins are leaves of the register tree,
+balanced with the read registers, so the addresses and controls from the
+centre channel, which have little wire, get delay cells for the 50 ps SRAM
+hold. The read path budget at the slow corner is planned as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - ps
-   * - SRAM clock advance before the read register clock
-     - -60
    * - SRAM access (typical model, derated 10%)
      - 240
    * - wire and repeaters to the read register beside the partition
@@ -669,7 +665,7 @@ planned as follows:
    * - read register setup
      - about 30
    * - total against the 889 ps cycle
-     - about 627, leaving about 260
+     - about 687, leaving about 200
 
 Partition
 ---------
@@ -721,8 +717,8 @@ Pins against edges
 Pins on the west and east edges are on M4 (horizontal, 0.048 um pitch), at
 least two tracks (0.096 um) apart, and ``in_data`` and ``row_data`` at least
 four tracks (0.192 um) apart. The top west edge keeps all its pins at four
-tracks, and its clock pin is on M6. The table gives the length that each edge
-needs at the smallest spacing.
+tracks or more (0.24 um on the placed grid), its clock pin among them. The
+table gives the length that each edge needs at the smallest spacing.
 
 .. list-table::
    :header-rows: 1
@@ -742,8 +738,9 @@ needs at the smallest spacing.
      - 0.192 and 0.096
      - 102.7
      - 125.28
-   * - top west (``in_data`` in the middle, AXI north, scan south)
-     - 2,048 and 186
+   * - top west (``in_data`` over the whole edge, the 187 clock, reset,
+       AXI, scan and mode pins at mid-height between its two halves)
+     - 2,048 and 187
      - 0.192
      - 428.9
      - 546.48
@@ -753,8 +750,8 @@ needs at the smallest spacing.
      - 381.3
      - 546.48
 
-At the smallest practical spacing of two tracks, the 2,234 M4 pins of the
-top west edge would need 214.5 um. The four-track spacing is used instead, so
+At the smallest practical spacing of two tracks, the 2,235 M4 pins of the
+top west edge would need 214.6 um. The four-track spacing is used instead, so
 that the ``in_data`` field (393.2 um) spans the bank rows that it feeds. The
 eight lanes' copies of each bit stand side by side, so each bit's 8-way
 rotation is local to its eight pins, and only the rotated lanes cross to
@@ -774,36 +771,90 @@ Clock tree
 ==========
 
 The insertion delays of the specification are upper limits. The skew limits
-bind first, because a pair of trees landed at different limits would be far
+bind first: every clk_tx register of both levels must land within 100 ps of
+every other at the slow and at the fast corner, and the top's registers no
+later than 350 ps. A pair of trees landed at different limits would be far
 apart (350 ps against 595 ps puts the read register and the channel input
-register 245 ps apart, finding R3). Every tree is therefore planned to land
-near 320 to 330 ps at the slow corner.
+register 245 ps apart, finding R3).
+
+The partition's word register sets the window. Its clock passes the /4
+divider flop, an inverter and the clock mux before its tree, about 80 ps at
+the slow corner, and the word staging registers that feed it must not be
+clocked earlier than it, or 992 bits need hold cells. The staging registers
+are therefore the last clk_tx registers of a partition, and the partition's
+clock pin must be reached early enough that they land within 100 ps of the
+top's earliest register. Every clock cell (tree buffers, the divider flops,
+their inverters and muxes) is SLVT, which takes about a fifth off each cell
+stage and adds about 300 cells to the SLVT share.
+
+clk_tx budget
+-------------
+
+Late arrivals at the slow corner, from the edge at the ``clk_tx`` port. The
+fast corner lands at about 0.6 of each figure.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock, endpoint
-     - limit (ps)
-     - planned landing (ps)
-   * - clk_tx, top flops
-     - 350
-     - 320, trunk from the west port on M6 and M7
-   * - clk_tx, partition ``clk_tx`` pins
+   * - stage
+     - cells
+     - delay (ps)
+     - arrival (ps)
+     - spread (ps)
+   * - port to the root clock mux output
+     - mux
+     - 35
+     - 35
      -
-     - 150, four equal branches
-   * - clk_tx, partition flops
-     - 595
-     - 330 (partition tree about 180)
-   * - clk_tx, SRAM clock pins
+   * - root mux to the four partition ``clk_tx`` pins, trunk east on M6 and
+       M7, then an H whose two cells stand between the pins of a pair
+     - 4
+     - 170
+     - 205
+     - 10
+   * - partition pin to its clk_tx registers, tree on M4 and M5, nothing at
+       its root
+     - 5 to 6
+     - 125 to 165
+     - 330 to 370
+     - 40
+   * - partition pin to its word register: divider flop at the clock entry,
+       inverter, mux and tree
+     - 4 and flop
+     - 175
+     - 380
+     - 10
+   * - word staging registers, behind delay cells on their own leaves, at or
+       after the word register
+     - 1 to 2 more
+     - 175 to 185
+     - 380 to 390
+     - 10
+   * - root mux to the top's registers, tree over the macro region on M6
+     - 8 to 9
+     - 260 to 310
+     - 295 to 345
+     - 50
+   * - root mux to the SRAM clock pins, leaves of the register tree
      -
-     - 260
-   * - clk_cfg, register file
-     - 420
-     - 330, divider near the root
-   * - clk_dac, word registers
-     - 714
-     - 320, divider at the partition clock entry, never later than the
-       staging register
+     - 260 to 310
+     - 295 to 345
+     - 50
+   * - clk_cfg register file: /2 divider on a tap of the core tree, 40 ps
+       ahead of the mean core clock register
+     -
+     -
+     - about 280
+     - 20
+
+Every clk_tx register of both levels then lies between 295 and 390 ps, a
+spread of 95 ps against 100, and the top's registers end at 345 ps against
+350. The read registers (top, 295 to 345 ps) lead the channel input
+registers (330 to 370 ps) by about 30 ps, which the top covers with hold
+delay on ``row_data`` where the wire does not. The word clocks see only the
+mismatch of the two H halves (10 ps) against their 50 ps. The crossing pairs
+are within their 100 ps: the register file to ``config_shadow`` about 40 ps,
+and the staging registers to the word register under 15 ps.
 
 .. list-table::
    :header-rows: 1
@@ -813,32 +864,85 @@ near 320 to 330 ps at the slow corner.
      - planned (ps)
    * - within a partition, each clock
      - 80
-     - within 80
-   * - top read register to channel input register
+     - 60 (clk_tx, staging included), 10 (clk_dac)
+   * - clk_tx across the levels, slow and fast corners
      - 100
-     - 10
-   * - ``config_shadow`` to channel input register
-     - 100
-     - 10
+     - 95, 60
    * - register file (clk_cfg) to ``config_shadow`` (clk_tx), and back
      - 100
-     - 10
+     - 40
    * - word staging (clk_tx) to word register (clk_dac)
      - 100
-     - capture about 10 early
+     - at most 15, capture first
    * - the four forwarded word clocks at ``dac<n>_clk``, slow and fast corners
      - 50
-     - top branch mismatch only
+     - 10
 
-The word register's clock is never later than the staging register it
-captures from, because a late capture clock would need hold fixes on 992
-bits. The four forwarded word clocks come from identical partitions (one
-netlist and one set of parasitics), and each top port lies on its partition
-pin, so their spread is the mismatch of the four top branches to the
-partitions' ``clk_tx`` pins, which gets the whole 50 ps. The shaper input
-registers sit near the root of the top tree and are balanced no later than
-the mean arrival, because the minimum input delay of 0 ps would otherwise
-need delay cells on 2,050 inputs.
+The shaper input registers have a tree of their own, hung from the core
+tree where they land 50 ps ahead of the mean of the top's other registers.
+Their inputs' minimum delay of 0 ps counts from the register nearest the
+mean arrival, so a register at the mean needs about 48 ps of hold delay at
+the slow corner and 30 ps at the fast one (the early and late split of its
+clock, the 8 ps uncertainty and the hold time). With the lead, one of the
+kit's hold cells covers each input.
+
+As built
+--------
+
+The budget was reviewed before the trees were rebuilt (Design review, rows
+B1 to B12), and not accepted: it closes with 5 ps to spare and loses that to
+the 5% derates. Four rebuilds (runs r07 to r10) and the first release run
+(r11) met the top's insertion (345.5 ps) but not the spread across the
+levels. In the release, run r12, the top's tree landed about 24 ps later
+than in r11, after 32 more inputs got port buffers, and the insertion
+misses too. Mid arrivals (the mean of early and late) from the project's
+clock checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - planned, SS
+     - r11, SS
+     - r12, SS
+     - r12, FF
+   * - shaper input registers
+     - 295 to 345
+     - 264 to 275
+     - 286 to 295
+     - 185 to 196
+   * - other top registers and SRAM clock pins
+     - 295 to 345
+     - 307 to 323
+     - 330 to 348
+     - 216 to 235
+   * - partition registers, staging aside
+     - 330 to 370
+     - 374 to 390
+     - 365 to 383
+     - 258 to 271
+   * - word staging registers
+     - 380 to 390
+     - 423 to 438
+     - 415 to 429
+     - 288 to 297
+   * - spread across the levels (limit 100)
+     - 95
+     - 174
+     - 143
+     - 112
+   * - top insertion, latest late arrival (limit 350)
+     - 345
+     - 345.5
+     - 372.3
+     -
+
+Two stages miss their lines. The partition branch reaches the partition
+pins about 50 ps later than planned, since its wires, on M6 and M7 at the
+width that sign-off extracts, give about 40 ps a segment, and more repeaters
+made it later, not earlier (run r10). The staging registers wait for the
+word register, about 50 ps behind the rest of the partition. The input
+registers' lead adds the rest. These misses stand in the open items.
 
 Power grid
 ==========
@@ -963,6 +1067,56 @@ The first synthesis of the top gave 17,713 cells, including the 16 SRAMs and
 the four partition instances, so 17,693 standard cells, with 4,486 flops
 (input and read registers, shadows, register file). The estimate was 19,000
 cells and about 4,700 flops. That synthesis has no run record yet.
+
+Sizes
+-----
+
+The planned sizes were first set from synthesis alone (19,000 cells at the
+top, 25,000 in the partition). Layout adds port buffers, clock and scan
+enable trees, hold cells and repair cells, and at the top these outnumber
+the synthesized cells. The placed sizes below are the plan; each level's
+count is split by ``make cell-counts``, which names a cell's origin from the
+name the layout flow gives it. Repair cells replace some synthesized cells,
+so the synthesized line is smaller than the synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - partition
+     - top
+   * - synthesized
+     - 29,900
+     - 15,900
+   * - port buffers (the DAC ports at the top)
+     - 26
+     - 4,060
+   * - clock trees
+     - 400
+     - 450
+   * - scan enable trees
+     - 300
+     - 190
+   * - hold cells on the shaper inputs, at most one an input
+     -
+     - 2,050
+   * - other hold cells (scan paths, partition inputs, SRAM pins)
+     - 4,050
+     - 1,050
+   * - timing and slew repair (repeaters on the long buses)
+     - 725
+     - 20,500
+   * - placed
+     - 35,400
+     - 44,200
+
+The placed counts of the release, run r12, are 35,372 in the partition and
+44,189 at the top, of which 2,157 are hold cells on the shaper inputs: 110
+of the 2,048 ``in_data`` inputs have two, against the plan of one (listed as
+open in the README). In the partition, 1,329 hold cells sit on the
+``row_data`` inputs and most of the rest on scan paths. At the top, most repair cells are repeaters
+on the 2,048-bit buses between the west edge, the SRAM columns and the
+partitions on the east edge.
 
 Verification
 ============
