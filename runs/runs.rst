@@ -108,3 +108,74 @@ record beside this table.
      - 0 (router)
      - 5,855.6
      - r06_top_rebuilt.rst
+   * - r07
+     - working state after a22c73e
+     - both
+     - clock step and global route of the top
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r07_designed_trees.rst
+   * - r08
+     - working state after a22c73e
+     - both
+     - GDS, own clock checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r08_slvt_trees.rst
+   * - r09
+     - working state after a22c73e
+     - both
+     - GDS, own clock checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r09_word_tree.rst
+   * - r10
+     - a174d3c to 76139d1
+     - both
+     - GDS, own checks, sign-off slack of the top, whole sign-off of the
+       partition
+     - +54.8 (flat); partition +32.5 (sign-off)
+     - 0
+     - -11.1 (sign-off, func FF, before the last change); flat +3.8 (func
+       FF), +0.6 (shift FF) after it; partition +12.8
+     - 0
+     - 0
+     - 5,130.2 (partition)
+     - r10_closure_build.rst
+   * - r11
+     - 523760b
+     - both
+     - first release run: whole sign-off of both levels with ``--record``;
+       partition PASS, top FAIL (hold, port buffer)
+     - +79.2 (sign-off); partition +32.5
+     - 0
+     - -2.5 (func and shift FF, three row_data pins); partition +12.8
+     - 0
+     - 0
+     - 5,650 (top cells); 5,130.2 (partition)
+     - r11_first_release.rst
+   * - r12
+     - bccaf6f
+     - both
+     - release 1.0: ``make signoff`` from a clean checkout, whole sign-off of
+       both levels under the release bars (partition PASS, top FAIL on three
+       port buffers), own checks
+     - +92.7 (sign-off); partition +37.8
+     - 0
+     - +1.1 (func FF), +1.4 (shift FF); partition +13.5
+     - 0
+     - 0
+     - 5,607.7 (top cells); 5,118 (partition)
+     - r12_release.rst
