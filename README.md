@@ -11,7 +11,7 @@ codes, delays each of its four DAC sub-lanes by a programmable offset and
 packs the samples into 124-sample words on its own /4 word clock. An
 AXI4-Lite register file on the /2 clock sets the scaling and offsets.
 
-![Routed top level with the four partitions on the east edge, run r06](runs/images/r06_dac_serializer.png)
+![Routed top level with the four partitions on the east edge, release 1.0, run r12](runs/images/r12_dac_serializer.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the hand-off in
@@ -20,75 +20,124 @@ their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The partition `dac_channel` is signed off: its whole sign-off run gives
-SIGNOFF PASS (run r04). The top `dac_serializer` is routed to GDS with the
-partitions as macros but not signed off; its open items are listed below
-and in `signoff/pending`. The RTL is frozen at commit 1e56ac4: later changes
-to it need a reason from a report, a review or a failing test.
+The design is not signed off. Release 1.0 is commit bccaf6f (run r12): its
+whole sign-off under the release bars gives SIGNOFF PASS for the partition
+`dac_channel` and SIGNOFF FAIL for the top `dac_serializer` on one item,
+three ports (`tx_rst_n`, `cfg_rst_n`, `scan_in[7]`) that meet a register's
+reset or scan input without a port buffer. Every other check of the top
+passes, timing at every corner of both modes included. Five targets of the
+specification that the project's own checks measure are missed as well
+(Open items), so `make signoff` fails. The RTL is frozen at commit 1e56ac4;
+later changes to it need a reason from a report, a review or a failing test.
 
-Each figure names the run that made it; `runs/runs.rst` gives the commit
-of each run, and the records beside it give the report lines.
+Each figure names the run that made it, and `runs/runs.rst` gives the
+commit of each run. Every figure of r12 comes from the release run at
+commit bccaf6f: the whole sign-off of both levels under the release bars
+and the project's own checks, on the layouts that `make signoff` built from
+a clean checkout.
 
 | target (specification) | limit | `dac_channel` | `dac_serializer` | run |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +38.0 ps | +5.8 ps | r04, r06 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | +7.1 ps | -31.5 ps func FF (miss), +13.7 ps func SS, -19.5 ps shift FF | r04, r06 |
-| SLVT share of cells | 35% | 2.2% | 29.2% | r06 |
-| partition utilization | 56% | 55.5% | | r06 |
-| channels between partitions | 12 um | | 10.8 um | r06 |
-| skew within a partition (clk_tx, clk_dac) | 80 ps | 39.2 ps, 3.7 ps | | r06 |
-| clk_tx skew across the levels, SS / FF | 100 ps | | 165.6 / 104.7 ps (miss) | r06 |
-| skew at crossing flop pairs (clk_cfg, clk_dac against clk_tx) | 100 ps | | 50.6 ps, 11.2 ps | r06 |
-| clk_tx insertion to top flops | 350 ps | | 394.1 ps (miss) | r06 |
-| clk_tx insertion to partition flops | 595 ps | 534.2 ps | | r06 |
-| clk_cfg insertion | 420 ps | | 336.5 ps | r06 |
-| clk_dac insertion | 714 ps | 524.9 ps | | r06 |
-| word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 7.6 / 6.7 ps | r06 |
-| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.41% | 2.29% | r04, r06 |
-| cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r05 |
-| latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r05 |
-| divider phases after every reset and resync, words aligned | pass | | pass | r06 |
-| scan shift through every chain | pass | 8 chains | 40 chains | r06 |
-| whole sign-off | SIGNOFF PASS | PASS | FAIL | r04, r05 |
-| synthesized cells (estimate) | 25,000 / 19,000 | 29,979 | 17,683 | r01, r05 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +37.8 ps | +92.7 ps | r12 |
+| hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | +13.5 ps (func FF) | +1.1 ps (func FF), +1.4 ps (shift FF) | r12 |
+| flat timing across the levels, both modes, setup at SS, hold at SS and FF | 0 ps | | setup +43.3 ps; hold +20.8 / +3.0 ps func SS / FF, +7.2 / -5.2 ps shift SS / FF (miss) | r12 |
+| SLVT share of cells | 35% | 5.0% | 23.6% | r12 |
+| partition utilization, outline (goal 9,750 um2) | 56% | 55.3%, 9,741.8 um2 | | r12 |
+| channels between partitions | 12 um | | 10.8 um | r12 |
+| skew within a partition (clk_tx, clk_dac) | 80 ps | 58.7 ps, 2.7 ps | | r12 |
+| clk_tx skew across the levels, SS / FF | 100 ps | | 143.1 / 111.9 ps (miss) | r12 |
+| skew at crossing flop pairs, clk_cfg and clk_dac against clk_tx | 100 ps | | 113.8 ps (miss), -18.0 ps | r12 |
+| clk_tx insertion to top flops | 350 ps | | 372.3 ps (miss; 345.5 ps in r11) | r12 |
+| clk_tx insertion to partition flops | 595 ps | 459.7 ps | | r12 |
+| clk_cfg insertion | 420 ps | | 253.6 ps | r12 |
+| clk_dac insertion | 714 ps | 441.5 ps | | r12 |
+| word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 5.7 / 4.4 ps | r12 |
+| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.32% | 2.34% | r12 |
+| DAC timing at the pins, hold and setup margin, worst channel and corner | 250 ps, 1.6 ns | | 665.8 ps, 920.1 ps | r12 |
+| hold cells on a shaper input | 1 | | 2 on 110 of 2,048 inputs (miss) | r12 |
+| cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r12 |
+| latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r12 |
+| divider phases after every reset and resync, words aligned | pass | | pass | r12 |
+| scan shift through every chain | pass | 8 chains | 40 chains | r12 |
+| placed cells (specification, Sizes) | 35,400 / 44,200 | 35,372 | 44,189 | r12 |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | FAIL (electrical: three ports without a port buffer) | r12 |
 
-The partition's figures are from its whole sign-off run r04 (commit
-c892fa5) and the own checks of r06 on the same layout. The top's figures are
-from the sign-off timing, electrical and IR checks and the own checks on
-the top rebuilt at commit b39e4f1 (r06), and from the whole sign-off run
-r05, made on a working state of the flow that no commit rebuilds. Paths that touch the SRAMs rest on the SRAM's typical-only
-timing view, so their figures are estimates.
+Paths that touch the SRAMs rest on the SRAM's typical-only timing view, so
+their figures are estimates.
 
 ## Open items
 
-The top is not signed off. These stand in `signoff/pending` with their
-figures and causes:
+These stand in `signoff/pending` with their figures and causes, all from
+the released layouts (run r12):
 
-* Clock insertion to the top's flops (394.1 ps against 350) and the clk_tx
-  skew across the levels (165.6 ps against 100) fail together: the
-  partition's flops sit 170 to 210 ps behind its clk_tx pin, so a faster
-  top tree leaves the partitions' input registers too far behind the read
-  registers that feed them.
-* Hold into the partitions at FF (-31.5 ps, 361 endpoints) and TT, and
-  output hold of `axi_rdata` in shift mode (-19.5 ps at FF), from the
-  sign-off timing of r06.
-* Three AXI inputs without a port buffer, and two hold cells 5 ps over the
-  slew limit (r06).
-* Gate simulations of the top, which failed in r05 on assertions that fired
-  before the resets had acted; the bench was corrected, and no whole run has
-  repeated them.
-* Flat timing across the levels, which fails on port paths only.
-* The top holds 44,040 placed cells against its planned 19,000 (3,972 DAC
-  port buffers and about 6,000 hold cells among them).
+* Three ports of the top without a port buffer (sign-off, electrical):
+  `tx_rst_n` and `cfg_rst_n` drive the reset pins of their synchronizers,
+  and `scan_in[7]` the scan input of its chain's first flop, directly. The
+  flow's rule buffers a port that meets logic or an inverter, not one that
+  meets a register's reset or scan pin; in r11, repair buffers stood there
+  by chance. The rule must count those pins as logic, and the top be
+  released again.
 
-Both levels' sizes are off their estimates: the partition synthesizes to
-29,979 cells against 25,000 at the nearest delay-line depth (run r01), and
-the top places 44,040 cells. No function was cut or added to move either.
+* The clk_tx spread across the levels, 143.1 ps at SS and 111.9 ps at FF
+  against 100. The partition branch reaches the partition pins about 50 ps
+  later than the budget, the word staging registers wait for the word
+  register behind its divider, and the shaper input registers lead the
+  top's other registers so that one hold cell covers each input. Five
+  rebuilds of the trees (runs r07 to r11) did not close it; the budget's
+  review (doc/design_review.rst, B1 to B12) had not accepted it.
+* The top's clk_tx insertion, 372.3 ps against 350, and the clk_cfg to
+  clk_tx crossing pairs, up to 113.8 ps against 100. Both passed in r11
+  (345.5 ps, 75.2 ps); the release's added port buffers moved the placement
+  and the core tree landed about 24 ps later.
+* Flat timing in shift mode at FF: the four `dac<n>_clk` outputs miss hold
+  by up to 5.2 ps against the scan clock's mean. The sign-off, which times
+  the partitions by their views, passes them.
+* 110 of the 2,048 `in_data` inputs have two hold cells, against one.
 
-Mutant survivors, each with the bars met: 106 in the partition (a redundant
-flush term in the gearbox's row accept, which no output can show) and 92 at
-the top (the resync request's reset value; a resync of partitions that are
-already in phase changes nothing).
+The figures of the specification's SRAM paths rest on a typical-only view
+and are estimates.
+
+Mutant survivors, which the sign-off's mutant check counts within its bars.
+None was killed by a directed test or proved equal by the equivalence
+checker; each stays listed with the reasoning from reading the RTL:
+
+* Partition, survivor 106: the gearbox's row accept without the
+  `~word_flush` term. In a flush cycle the mutant still writes the row into
+  the word buffer, but the flush clears the fill count in the same cycle, so
+  the next block's rows write every slot again before a word is taken. An
+  output could differ only if a word were taken with slots left from the
+  flush row, which needs the buffer to overflow (the `buffer_overflow`
+  assertion).
+* Top, survivor 0: the saturation compare of the offset in
+  `u_channel2.u_channel_input` against 4 instead of 5 (`DELAY_DEPTH`-1).
+  The two differ only for a requested offset of 5, where both arms of the
+  select give 5, so the mutant is equivalent.
+* Top, survivor 92: the resync request held at 1 once out of reset. A resync
+  then runs at every phase 0 and reloads each partition's word counter with
+  the value it already has. Outputs differ only while a partition's counter is
+  out of phase with the top's, which no input sequence reaches after a reset;
+  a test would have to force a counter.
+
+## Release 1.0
+
+Release 1.0 is commit bccaf6f. From a clean clone of it, `make signoff
+THREADS=8 SIGNOFF_FLAGS=--release` ran once (run r12): it built both levels
+and their hand-off views from an empty build folder, ran the whole sign-off
+of each level under the release bars, which compare the main figures with
+the record of run r11, and then every own check. The release bars and the
+whole run were one invocation, because `signoff run --release` is itself a
+whole run; the record it compares with was written by r11's `--record` run
+and committed in bccaf6f.
+
+| level | verdict, release bars |
+|---|---|
+| `dac_channel` | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults |
+| `dac_serializer` | SIGNOFF FAIL (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults |
+
+The own checks fail on the clk_tx spread across the levels, the top's
+insertion and clk_cfg crossing pairs, flat hold in shift mode and the hold
+cells of 110 shaper inputs (Open items). Later commits change the
+documents, the records and the list of open items only.
 
 ## Building and testing
 
@@ -101,17 +150,20 @@ checks at both levels, the partition's flow from an empty build through
 global placement and the scan stitch, the equivalence proof of that
 netlist against the RTL, the early constraint and tap checks on both
 placed levels, and the floorplan check with its self-test. It takes about
-nine minutes on 15 cores.
+14 minutes on 15 cores.
 
 | command | result |
 |---|---|
-| `make LEVEL=dac_channel finish views` | the partition to GDS, with its LEF, Liberty (slow, typical, fast), SPEF, netlist and SDC under `build/dac_channel/views` |
-| `make LEVEL=dac_serializer finish handoff` | the top to GDS with the partitions as macros (building the partition first), and its views under `build/dac_serializer/views` |
+| `make signoff` | both levels from an empty build to GDS and views, the whole sign-off of each, then every own check; fails unless both give SIGNOFF PASS and every check passes |
+| `make handoff` | both levels' layouts and views, the pin orders and the DAC timing view (listed in the integration notes) |
+| `make LEVEL=dac_channel finish views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF and shift mode), SPEF, netlist and SDC under `build/dac_channel/views` |
+| `make LEVEL=dac_serializer finish` | the top to GDS with the partitions as macros, building the partition first |
 | `make checks` | the project's own checks of the targets that sign-off does not measure, on the final databases |
 | `make checks-selftest` | each own check run on a bad input, passing only when the check fails |
+| `make cell-counts` | each level's placed cells by origin |
 | `make cases` | the test cases, regenerated by the reference model |
-| `signoff run signoff/dac_channel.toml` | the whole sign-off of the partition (about 12 minutes) |
-| `signoff run signoff/dac_serializer.toml` | the whole sign-off of the top, after the partition's has passed |
+| `signoff run signoff/dac_channel.toml` | the whole sign-off of the partition (about 15 minutes) |
+| `signoff run signoff/dac_serializer.toml` | the whole sign-off of the top (about 75 minutes) |
 
 `build/` may be a link to a scratch folder. Every stage writes its database
 under `build/<level>/` and is redone only when the content of its inputs
