@@ -81,12 +81,13 @@ proc align_pins {ports edge layer} {
   puts "pins: [llength $ports] on the $edge edge aligned to block pins"
 }
 
-# a buffer at each port whose net reaches anything but registers, macros and the inverter that
-# drives an output, kept through the repairs. An inverter that an input drives counts as logic,
-# since repair may rebuild it into the gate it drives and leave the port on that gate (in_start,
-# run r11). Where the netlist already has a lone buffer on the port, that buffer is kept instead,
-# since repair would otherwise remove it and leave the port on logic. Clock inputs stay as they
-# are.
+# a buffer at each port whose net reaches anything but the data inputs of registers, macros and
+# the inverter that drives an output, kept through the repairs. An inverter that an input drives
+# counts as logic, since repair may rebuild it into the gate it drives and leave the port on that
+# gate (in_start, run r11). A register's reset, set, scan or enable input counts as logic too:
+# sign-off wants a buffer where an input meets one (tx_rst_n, cfg_rst_n and scan_in[7], run r12).
+# Where the netlist already has a lone buffer on the port, that buffer is kept instead, since
+# repair would otherwise remove it and leave the port on logic. Clock inputs stay as they are.
 proc buffer_logic_ports {cell} {
   set block [ord::get_db_block]
   set added 0
@@ -114,6 +115,10 @@ proc buffer_logic_ports {cell} {
       set master [[$iterm getInst] getMaster]
       if {![$master isSequential] && ![$master isBlock]
           && ([$iterm isInputSignal] || ![string match INVx* [$master getName]])} {
+        set logic 1
+      }
+      if {[$bterm getIoType] == "INPUT" && [$master isSequential] && ![$master isBlock]
+          && [$iterm isInputSignal] && [[$iterm getMTerm] getName] != "D"} {
         set logic 1
       }
       if {[string match BUFx* [$master getName]]} {
