@@ -324,6 +324,63 @@ proc delay_tree_root {entry buffers cell index {root ""}} {
   return [$buffer findITerm A]
 }
 
+# takes out the delay cell whose input is given, the last that delay_tree_root put in, and puts
+# the root it drove back on the entry net
+proc remove_tree_root_delay {input} {
+  set buffer [$input getInst]
+  set entry [$input getNet]
+  set net [[$buffer findITerm Y] getNet]
+  set roots [lsearch -all -inline -not [$net getITerms] [$buffer findITerm Y]]
+  odb::dbInst_destroy $buffer
+  foreach root $roots {
+    $root disconnect
+    $root connect $entry
+  }
+  odb::dbNet_destroy $net
+  global_connect
+  estimate_parasitics -placement
+}
+
+proc latest_arrival {pattern clock} {
+  set times [flop_arrivals $pattern $clock 100000]
+  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : 0.0}]
+}
+
+# delay cells at the root of the tree on the entry net while its latest register stays within
+# the aim: each cell of the list in turn, the next (faster) one where a cell passes the aim,
+# and none where even the last one does
+proc land_core_tree {entry clock buffers cells aim limit} {
+  set latest [latest_arrival * $clock]
+  puts [format "core tree: latest register at %.1f ps with no delay cells, aim %.1f ps" $latest $aim]
+  set root ""
+  set added {}
+  for {set index 0} {$index < $limit} {incr index} {
+    set input [delay_tree_root $entry $buffers [lindex $cells 0] $index $root]
+    set now [latest_arrival * $clock]
+    foreach cell [lrange $cells 1 end] {
+      if {$now <= $aim} {
+        break
+      }
+      [$input getInst] swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set now [latest_arrival * $clock]
+    }
+    if {$now > $aim} {
+      remove_tree_root_delay $input
+      break
+    }
+    lappend added [[[$input getInst] getMaster] getName]
+    set latest $now
+    set root $input
+    if {[[[$input getInst] getMaster] getName] != [lindex $cells 0]} {
+      break
+    }
+  }
+  puts [format "core tree: %d delay cells at the root (%s), latest register at %.1f ps" \
+    [llength $added] [join $added {, }] $latest]
+  return $latest
+}
+
 # the net of a port, or of an instance pin given as inst/pin
 proc root_net {root} {
   set block [ord::get_db_block]

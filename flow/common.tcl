@@ -36,6 +36,16 @@ proc open_stage {name {corners slow} {sdc ""}} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick as they are read. A stage after the tree reads them again once its wires are estimated:
+# read on bare wires they picked a register that put the shaper inputs' hold 23 ps off at
+# global route (run r13).
+proc read_budgets {sdc} {
+  read_sdc $sdc
+  set_max_transition $::repair_max_slew [current_design]
+  set_propagated_clock [all_clocks]
+}
+
 # late derates on the level's long clock branches, for the flow's last hold repair alone: its
 # delay calculation puts their far ends earlier than sign-off's does on the same wires. They
 # make the launches from those branches late as well, so no setup repair may follow them.

@@ -70,11 +70,15 @@ foreach divider $dividers {
 }
 global_connect
 
-# the core tree may start later than the clock entry, where the level sets delay cells at its
-# root; the dividers and the branches that hang from the entry stay where they are
-set delay_root ""
-for {set index 0} {$index < $core_tree_delay_cells} {incr index} {
-  set delay_root [delay_tree_root [root_net [lindex $clock_root_pins 0]] $clock_buffers $clock_root_delay_cell $index $delay_root]
+# the core tree may start later than the clock entry, where the level gives an aim for its
+# latest register: delay cells go in at its root while that register stays within the aim, a
+# faster cell last where the slower one passes it. The dividers and the branches that hang from
+# the entry stay where they are.
+if {$core_tree_latest > 0.0} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  land_core_tree [root_net [lindex $clock_root_pins 0]] $core_tree_clock $clock_buffers \
+    [list $clock_root_delay_cell $clock_root_fine_cell] $core_tree_latest 4
 }
 
 # registers on a tree of their own land where the level aims them
@@ -163,19 +167,21 @@ detailed_placement
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_budgets $::env(SDC)
 report_level_clocks $build/7_cts.clocks_before.txt
 
 # setup at the slow corner, hold at both; scan_en is left free so that shift paths get hold
-# repair too
+# repair too. The hold cells of the kit, which the general list leaves out, serve hold repair
+# only. The inputs' pads go in first, since setup repair mends hold too and had put a
+# second cell on 11 padded inputs (run r13).
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-# the hold cells of the kit, which the general list leaves out, serve hold repair only
 unset_dont_use $hold_cells
 pad_input_ports $padded_input_ports $hold_cells [expr {$hold_margin + $input_pad_margin}] {estimate_parasitics -placement}
-repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin {*}$cts_hold_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement

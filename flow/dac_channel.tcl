@@ -147,12 +147,13 @@ set routed_hold_options {}
 set global_route_hold_margin 15
 set shift_hold_repair 0
 set shift_hold_margin 0
-set shift_input_pad_margin 0.0
 set routed_input_pad_margin 0.0
 set clock_branch_derate {}
 set abstract_free_layer {}
 set padded_input_ports {}
-set core_tree_delay_cells 0
+set core_tree_clock clk_tx
+set core_tree_latest 0.0
+set cts_hold_options {}
 set input_pad_margin 0.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

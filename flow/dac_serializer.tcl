@@ -324,10 +324,18 @@ set clock_delay_cell BUFx8_ASAP7_75t_L
 set clock_delay_step 28.0
 set clock_delay_fine_cell BUFx8_ASAP7_75t_SL
 set clock_root_delay_cell BUFx12_ASAP7_75t_L
-# two cells at the root of the core tree land the top's registers about 35 ps later, nearer the
-# partitions' registers, whose branch hangs from the root mux ahead of them; the top's insertion
-# stays under its limit (305 ps latest without them, run r10)
-set core_tree_delay_cells 2
+set clock_root_fine_cell BUFx12_ASAP7_75t_SL
+# delay cells at the root of the core tree land the top's registers later, nearer the partitions'
+# registers, whose branch hangs from the root mux ahead of them, as far as the top's insertion
+# limit of 350 ps allows. Their count follows the tree as built: two fixed cells put the latest
+# register at 345.5 ps in run r11 and at 372.3 ps in run r12, whose placement differed. The aim
+# is on the estimate before the partition branch and the input registers' tree join the entry
+# net, which then landed the registers 3 ps later at the own checks than that step read (356.2
+# ps there, 352.9 ps measured, run r13), and it leaves about 10 ps for a placement that moves.
+# With the register file's tree, which stays at the entry, it also keeps the clk_cfg crossing
+# pairs within their 100 ps.
+set core_tree_clock clk_tx
+set core_tree_latest 348.0
 set clock_spread_limit 72.0
 set divided_clock_window 60.0
 set bypass_mux_delay 15.0
@@ -353,6 +361,9 @@ set partition_leaf_cell BUFx16f_ASAP7_75t_SL
 set repair_max_slew 290
 set setup_margin 10
 set hold_margin 2
+# hold repair pads only the ends that miss, at the tree as on the routes: keeping slack in hand
+# at ends that met narrowly put a second cell on 110 of the padded shaper inputs (run r12)
+set cts_hold_options -hold_missed_only
 set routed_hold_margin 3
 # on the routes hold repair pads only the ends that miss: padding those that met narrowly put a
 # second cell on 557 of the padded shaper inputs
@@ -363,7 +374,6 @@ set routed_input_pad_margin 10.0
 set global_route_hold_margin -1
 set shift_hold_repair 1
 set shift_hold_margin 15
-set shift_input_pad_margin 15.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc hold_clock_pins {} {

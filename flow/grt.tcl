@@ -16,6 +16,8 @@ global_route -congestion_report_file $build/8_grt.congestion.rpt -verbose
 
 # repair on the routed wires, then route the changes
 estimate_parasitics -global_routing
+read_budgets $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental

@@ -167,6 +167,14 @@ proc buffer_logic_ports {cell} {
 # the miss at both corners, and each later stage sizes that cell up where the miss has grown.
 # Hold repair would string several small cells on the input instead, one a stage, as the clock
 # arrivals move between the estimates.
+proc hold_pad {name hold} {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch $hold
+  foreach pin {A Y} {
+    [[$inst findITerm $pin] getNet] setDoNotTouch $hold
+  }
+}
+
 proc input_slack {net} {
   tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {get_property $pin slack_min}]
 }
@@ -189,10 +197,11 @@ proc pad_input_ports {patterns cells aim estimate} {
       }
     }
     if {$pad != ""} {
-      [[ord::get_db_block] findInst $pad] setDoNotTouch 0
+      hold_pad $pad 0
       set master [get_property [get_cells $pad] ref_name]
       lappend pads [list $pad [get_full_name [get_nets -of_objects [get_pins $pad/Y]]] [lsearch $cells $master]]
-    } elseif {[llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]] && [input_slack $net] < $aim} {
+    } elseif {$aim != "" && [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]]
+              && [input_slack $net] < $aim} {
       lappend missed $net
     }
   }
@@ -204,9 +213,9 @@ proc pad_input_ports {patterns cells aim estimate} {
   }
   {*}$estimate
 
-  # each pass moves the pads that still miss one size up
+  # each pass moves the pads that still miss one size up; with no aim the pads stay as they are
   set grown 0
-  for {set pass 1} {$pass < [llength $cells]} {incr pass} {
+  for {set pass 1} {$aim != "" && $pass < [llength $cells]} {incr pass} {
     set grow {}
     set next {}
     foreach pad $pads {
@@ -228,14 +237,18 @@ proc pad_input_ports {patterns cells aim estimate} {
     }
   }
 
-  # the pads are kept from the repairs, which would size them for area
+  # the pads and their two nets are kept from the repairs, which would size the pads for area
+  # or put a second cell beside them where an input meets hold narrowly
   set sizes [dict create]
   set short 0
   foreach pad $pads {
     lassign $pad name net size
     dict incr sizes [get_property [get_cells $name] ref_name]
-    incr short [expr {[input_slack $net] < $aim}]
-    [[ord::get_db_block] findInst $name] setDoNotTouch 1
+    if {$aim != ""} {
+      incr short [expr {[input_slack $net] < $aim}]
+    }
+    hold_pad $name 1
   }
-  puts "input hold cells: [llength $pads], [llength $missed] new, $grown sized up ([join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]), $short still under [format %.1f $aim] ps"
+  set reach [expr {$aim == "" ? "kept as they were" : "$short still under [format %.1f $aim] ps"}]
+  puts "input hold cells: [llength $pads], [llength $missed] new, $grown sized up ([join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]), $reach"
 }

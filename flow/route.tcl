@@ -15,6 +15,8 @@ detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
 # cells are then routed
 global_route -start_incremental
 extract_parasitics -for_timing
+read_budgets $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 derate_clock_branches
 unset_dont_use $hold_cells
 pad_input_ports $padded_input_ports $hold_cells [expr {$routed_hold_margin + $routed_input_pad_margin}] {}
