@@ -253,6 +253,12 @@ cases:
 model-tests:
 	python3 -m unittest discover -s model
 
+# formal proofs that the mutants surviving sign-off change no output, each with a bad variant
+# that must fail; the gearbox proof takes about ten minutes
+.PHONY: proofs
+proofs:
+	sh tests/proofs/prove.sh $(abspath $(BUILD_ROOT))/proofs
+
 # continuous integration and the project's own checks
 include mk/ci.mk mk/checks.mk mk/handoff.mk
 

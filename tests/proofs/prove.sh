@@ -1,0 +1,41 @@
+#!/bin/sh
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+work=${1:-$root/build/proofs}
+
+rm -rf "$work"
+mkdir -p "$work/rtl" "$work/mutants" "$work/tb/models"
+cp "$here"/*.sv "$here"/*.sby "$work"/
+cp "$root/tb/models/kit_cells.sv" "$work/tb/models/"
+for file in dac_pkg clock_mux reset_sync word_clock clock_generator gearbox; do
+  cp "$root/rtl/$file.sv" "$work/rtl/"
+done
+
+# mutants are made from the frozen RTL at run time. A substitution that no
+# longer matches would leave the copy unchanged, so the changed lines are counted.
+make_mutant() {
+  source=$work/rtl/$1.sv
+  output=$work/mutants/$2.sv
+  perl -0pe "$4" "$source" > "$output"
+  changed=$(diff "$source" "$output" | grep -c '^>' || true)
+  if [ "$changed" != "$3" ]; then
+    echo "prove.sh: $2 changes $changed lines, expected $3" >&2
+    exit 1
+  fi
+}
+
+make_mutant gearbox gearbox_survivor 2 \
+  's/^module gearbox\b/module gearbox_mutant/m; s/assign accept = code_valid & ~word_flush & \(code_first \| ~discard\);/assign accept = code_valid & (code_first | ~discard);/'
+make_mutant gearbox gearbox_accept_in_discard 2 \
+  's/^module gearbox\b/module gearbox_mutant/m; s/assign accept = code_valid & ~word_flush & \(code_first \| ~discard\);/assign accept = code_valid & ~word_flush;/'
+make_mutant clock_generator clock_generator_survivor 3 \
+  's/^module clock_generator\b/module clock_generator_mutant/m; s/end else if \(resync_issue\) begin\n(\s*)resync_pending <= 1\x27b0;/end else begin\n$1resync_pending <= 1\x27b1;/'
+make_mutant clock_generator clock_generator_misplaced_issue 2 \
+  's/^module clock_generator\b/module clock_generator_mutant/m; s/resync_pending && \(phase_next == 2\x27d0\)/resync_pending && (phase_next == 2\x27d1)/'
+
+cd "$work"
+sby -f resync_pending.sby
+sby -f gearbox_flush.sby
+echo "prove.sh: both survivors proved equal, both bad variants refuted"

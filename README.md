@@ -98,25 +98,35 @@ The figures of the specification's SRAM paths rest on a typical-only view
 and are estimates.
 
 Mutant survivors, which the sign-off's mutant check counts within its bars.
-None was killed by a directed test or proved equal by the equivalence
-checker; each stays listed with the reasoning from reading the RTL:
+Neither can be killed by a test, because neither changes an output from a
+start of zeros under any input sequence. The sign-off's own proof of each
+stops undecided, so both stay survivors in its list. Both are proved equal
+to the RTL by `make proofs` (`tests/proofs`, run r14), which also shows a
+counterexample for one bad variant of each:
 
 * Partition, survivor 106: the gearbox's row accept without the
   `~word_flush` term. In a flush cycle the mutant still writes the row into
-  the word buffer, but the flush clears the fill count in the same cycle, so
-  the next block's rows write every slot again before a word is taken. An
-  output could differ only if a word were taken with slots left from the
-  flush row, which needs the buffer to overflow (the `buffer_overflow`
-  assertion).
-* Top, survivor 0: the saturation compare of the offset in
-  `u_channel2.u_channel_input` against 4 instead of 5 (`DELAY_DEPTH`-1).
-  The two differ only for a requested offset of 5, where both arms of the
-  select give 5, so the mutant is equivalent.
+  the word buffer, but the flush clears the fill count in the same cycle and
+  sets the discard flag, so the next accepted row starts a new word at slot
+  0 and every slot is written again before a word is taken. The block marker
+  and offset that the mutant may also write are overwritten by that row, and
+  the skew delay line reads them only with a take. The proof compares the
+  take, the word and, with a take, the marker and offset of the original and
+  the mutated gearbox, both driven by one word clock, with every other input
+  free.
 * Top, survivor 92: the resync request held at 1 once out of reset. A resync
   then runs at every phase 0 and reloads each partition's word counter with
-  the value it already has. Outputs differ only while a partition's counter is
-  out of phase with the top's, which no input sequence reaches after a reset;
-  a test would have to force a counter.
+  the value it already has. Outputs differ only while a partition's counter
+  is out of phase with the top's. In the RTL only a fault inside the design
+  reaches that state, since the scan chains that could also load it exist
+  only in the netlist. The top bench can't create it, because a bench may
+  not reach inside the design, and the mutant runs simulate a flattened copy
+  of the RTL without its internal names. The proof compares the clock
+  generator's outputs and a partition's word clock outputs, the only logic
+  that `word_sync` reaches, with every clock, reset and request input free.
+
+The sign-off's own proof shows top mutant 0 (the offset saturation compare
+against 4 instead of 5) equivalent, so it no longer counts as a survivor.
 
 ## Release 1.0
 
