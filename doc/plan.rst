@@ -894,55 +894,60 @@ B1 to B12), and not accepted: it closes with 5 ps to spare and loses that to
 the 5% derates. Four rebuilds (runs r07 to r10) and the first release run
 (r11) met the top's insertion (345.5 ps) but not the spread across the
 levels. In the release, run r12, the top's tree landed about 24 ps later
-than in r11, after 32 more inputs got port buffers, and the insertion
-misses too. Mid arrivals (the mean of early and late) from the project's
-clock checks:
+than in r11 with the same two delay cells at its root, after 32 more inputs
+got port buffers, and the insertion missed too. From run r13 the clock step
+sets the number of delay cells from the tree's own landing: cells go in
+while the latest top register stays within 348 ps on the step's estimate,
+which leaves about 10 ps for the later joins and for sign-off's extraction.
+Mid arrivals (the mean of early and late) from the project's clock checks:
 
 .. list-table::
    :header-rows: 1
 
    * - sinks
      - planned, SS
-     - r11, SS
      - r12, SS
-     - r12, FF
+     - r13, SS
+     - r13, FF
    * - shaper input registers
      - 295 to 345
-     - 264 to 275
      - 286 to 295
-     - 185 to 196
+     - 252 to 267
+     - 166 to 178
    * - other top registers and SRAM clock pins
      - 295 to 345
-     - 307 to 323
      - 330 to 348
-     - 216 to 235
+     - 293 to 319
+     - 195 to 214
    * - partition registers, staging aside
      - 330 to 370
-     - 374 to 390
      - 365 to 383
-     - 258 to 271
+     - 366 to 382
+     - 259 to 270
    * - word staging registers
      - 380 to 390
-     - 423 to 438
      - 415 to 429
-     - 288 to 297
+     - 417 to 429
+     - 290 to 298
    * - spread across the levels (limit 100)
      - 95
-     - 174
      - 143
-     - 112
+     - 177
+     - 131
    * - top insertion, latest late arrival (limit 350)
      - 345
-     - 345.5
      - 372.3
+     - 341.1
      -
 
 Two stages miss their lines. The partition branch reaches the partition
 pins about 50 ps later than planned, since its wires, on M6 and M7 at the
 width that sign-off extracts, give about 40 ps a segment, and more repeaters
 made it later, not earlier (run r10). The staging registers wait for the
-word register, about 50 ps behind the rest of the partition. The input
-registers' lead adds the rest. These misses stand in the open items.
+word register, about 50 ps behind the rest of the partition. With the top's
+registers held within their insertion limit, the spread across the levels
+then stays open. The input registers' lead adds the rest. This miss stands
+in the open items.
 
 Power grid
 ==========

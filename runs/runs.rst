@@ -179,3 +179,29 @@ record beside this table.
      - 0
      - 5,607.7 (top cells); 5,118 (partition)
      - r12_release.rst
+   * - r13
+     - b08b4ac
+     - both
+     - closure rebuild: port buffers on register reset and scan pins, core
+       tree landed by measurement, port budgets read on estimated wires, one
+       pad an input; own checks, partition sign-off, top slack and
+       electrical
+     - +33.4 (sign-off); partition +51.0
+     - 0
+     - +4.5; partition +12.4
+     - 0
+     - -
+     - 44,410 (top cells); 5,114.2 (partition)
+     - r13_closure_rebuild.rst
+   * - r14
+     - 94b5537
+     - both
+     - proofs of the surviving mutants 106 (partition) and 92 (top); bench,
+       coverage and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_mutant_proofs.rst
