@@ -9,7 +9,7 @@ rm -rf "$work"
 mkdir -p "$work/rtl" "$work/mutants" "$work/tb/models"
 cp "$here"/*.sv "$here"/*.sby "$work"/
 cp "$root/tb/models/kit_cells.sv" "$work/tb/models/"
-for file in dac_pkg clock_mux reset_sync word_clock clock_generator gearbox; do
+for file in dac_pkg clock_mux reset_sync word_clock clock_generator gearbox channel_input; do
   cp "$root/rtl/$file.sv" "$work/rtl/"
 done
 
@@ -35,7 +35,13 @@ make_mutant clock_generator clock_generator_survivor 3 \
 make_mutant clock_generator clock_generator_misplaced_issue 2 \
   's/^module clock_generator\b/module clock_generator_mutant/m; s/resync_pending && \(phase_next == 2\x27d0\)/resync_pending && (phase_next == 2\x27d1)/'
 
+make_mutant channel_input channel_input_survivor 2 \
+  's/^module channel_input\b/module channel_input_mutant/m; s/\(requested > OFFSET_WIDTH\x27\(LAST_OFFSET\)\)/(requested > (OFFSET_WIDTH\x27(LAST_OFFSET) ^ OFFSET_WIDTH\x27(1)))/'
+make_mutant channel_input channel_input_limit_seven 2 \
+  's/^module channel_input\b/module channel_input_mutant/m; s/\(requested > OFFSET_WIDTH\x27\(LAST_OFFSET\)\)/(requested > (OFFSET_WIDTH\x27(LAST_OFFSET) ^ OFFSET_WIDTH\x27(2)))/'
+
 cd "$work"
 sby -f resync_pending.sby
 sby -f gearbox_flush.sby
-echo "prove.sh: both survivors proved equal, both bad variants refuted"
+sby -f offset_limit.sby
+echo "prove.sh: the three survivors proved equal, the three bad variants refuted"
