@@ -89,7 +89,7 @@ Results
    * - shaper inputs with two hold cells
      - 0
      - 110
-     - 0 (2,045 cells on 2,048 inputs)
+     - 0 (2,046 cells, two inputs need none)
    * - clk_tx spread across the levels, SS / FF
      - 100 ps
      - 143.1 / 111.9

@@ -205,3 +205,16 @@ record beside this table.
      - -
      - -
      - r14_mutant_proofs.rst
+   * - r15
+     - 729cbbd
+     - both
+     - ``make signoff`` from a clean checkout with ``--record``: whole
+       sign-off of both levels (both PASS), own checks (clk_tx spread across
+       the levels fails)
+     - +33.4 (sign-off); partition +51.0
+     - 0
+     - +4.5 (FF, SRAM input); partition +12.4
+     - 0
+     - 0
+     - 5,696.1 (top cells); 5,114.2 (partition)
+     - r15_closure_signoff.rst

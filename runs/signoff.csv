@@ -1,30 +1,30 @@
 name,figure,value
-dac_channel,cell_area_um2,5130.18
+dac_channel,cell_area_um2,5114.24
 dac_channel,core_area_um2,9335.87
 dac_channel,die_area_um2,9741.77
 dac_channel,excepted_endpoints,0
 dac_channel,exceptions,4
 dac_channel,hold_slack_ns,0.012396
 dac_channel,period_ns,0.888889
-dac_channel,power_mw,20.9442
+dac_channel,power_mw,20.8992
 dac_channel,setup_slack_ns,0.050975
 dac_channel,synth_cells,29979
 dac_channel,timed_endpoints,29236
-dac_channel,wire_length_um,148689
+dac_channel,wire_length_um,148251
 dac_serializer,bench_cycles_per_block,64
 dac_serializer,bench_latency_cycles,83
 dac_serializer,bench_samples_per_block,1984
-dac_serializer,cell_area_um2,5650
+dac_serializer,cell_area_um2,5696.07
 dac_serializer,core_area_um2,207221
 dac_serializer,die_area_um2,208222
 dac_serializer,excepted_endpoints,7960
 dac_serializer,exceptions,10
-dac_serializer,hold_slack_ns,-0.002527
+dac_serializer,hold_slack_ns,0.00452
 dac_serializer,max_delays_ns,0.888889
 dac_serializer,multicycles,6
 dac_serializer,period_ns,0.888889
-dac_serializer,power_mw,246.552
-dac_serializer,setup_slack_ns,0.079183
-dac_serializer,synth_cells,17682
+dac_serializer,power_mw,246.699
+dac_serializer,setup_slack_ns,0.033379
+dac_serializer,synth_cells,17700
 dac_serializer,timed_endpoints,38856
-dac_serializer,wire_length_um,1.84411e+06
+dac_serializer,wire_length_um,1.84119e+06
