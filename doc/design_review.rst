@@ -181,7 +181,7 @@ right, but the closing figures keep 5 ps against the insertion and skew
 limits and lose them once the 5% derates are counted. Each finding is below
 with the response and the run that measured it. Figures are at the slow
 corner unless named, from the project's own clock checks on the routed
-layouts of the release, run r12, unless another run is named.
+layouts of the release run r15, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +200,9 @@ layouts of the release, run r12, unless another run is named.
      - The word register launches one core cycle after the forwarded edge,
        and the DAC samples three cycles later (interface specification, DAC words); the
        constraints time it so, and the testbench asserts the word timing.
-     - DAC timing view at SS and FF: hold margin 665.8 ps at SS and 666.1 ps at FF
+     - DAC timing view at SS and FF: hold margin 656.9 ps at SS and 660.5 ps at FF
        (worst channel), against the 250 ps hold, setup
-       margin 920.1 and 972.8 ps, against the 1.6 ns setup
+       margin 923.7 and 975.3 ps, against the 1.6 ns setup
    * - B2
      - The 5% derates are not counted. Derated, the spread across the
        levels is about 126 ps and the top's last register 362 ps.
@@ -210,21 +210,21 @@ layouts of the release, run r12, unless another run is named.
      - Agreed. The checks judge derated late arrivals for insertion and
        the mid of early and late for skew. The trees were rebuilt three
        times (runs r07 to r09) and once more for r10.
-     - top insertion 372.3 ps against 350 (345.5 ps in r11); spread across
-       the levels 143.1 ps at SS and 111.9 ps at FF against 100; both
-       misses are listed as open
+     - top insertion 341.1 ps against 350, a pass, with one delay cell at
+       the core tree's root (372.3 ps in r12); spread across the levels
+       177.0 ps at SS and 131.2 ps at FF against 100, a miss listed as open
    * - B3
      - Landing the staging registers after the word register moves the
        hold fix upstream, to the paths from the skew delay lines into the
        staging registers.
      - serious
      - Agreed in part. The staging registers wait for the word register
-       and take no hold cells on their data inputs. The word register's
-       inputs take 363, added by the flow's repair, which times both
+       and take hold cells on few of their data inputs. The word register's
+       inputs take 322, added by the flow's repair, which times both
        corners in one session; whether sign-off, one corner at a time,
        needs them was not examined.
-     - partition hold cells by endpoint: 363 on the word register's data
-       inputs (of 992), none on the staging registers' data inputs
+     - partition hold cells by endpoint: 322 on the word register's data
+       inputs (of 992), 51 on 49 of the staging registers' 992 data inputs
    * - B4
      - The divider flops are clk_tx flops 175 to 230 ps from the staging
        registers, and the resync pairs are not in the crossing list.
@@ -234,25 +234,25 @@ layouts of the release, run r12, unless another run is named.
        arrival. The resync request crosses on clk_cfg to clk_tx pairs,
        which the crossing check covers.
      - clock skew check: nine dividers left out; clk_cfg to clk_tx pairs
-       up to 113.8 ps at SS (miss)
+       up to 79.3 ps at SS (pass)
    * - B5
      - The clk_cfg crossing figure is a difference of means; the worst pair
        may reach 75 to 100 ps.
      - moderate
      - ``config_shadow`` is in the top. The check measures every crossing
        flop pair.
-     - largest capture minus launch 113.8 ps (clk_cfg to clk_tx) and
-       -113.6 ps (clk_tx to clk_cfg) at SS, against 100: a miss in r12,
-       where the top's tree landed 24 ps later and the register file did
-       not move (75.2 and -73.0 ps in r11)
+     - largest capture minus launch 79.3 ps (clk_cfg to clk_tx) and
+       -78.7 ps (clk_tx to clk_cfg) at SS, against 100: a pass, since the
+       top's core tree now lands about 30 ps earlier than in r12 (113.8 and
+       -113.6 ps in r12)
    * - B6
      - The ``row_data`` hold figure is a mean; the worst pair needs about
        70 ps at FF on 2,048 bits.
      - moderate
      - The partition view carries the hold that its own tree needs at each
        pin, and the top repairs it on the read side.
-     - sign-off hold at FF, functional mode: worst ``row_data`` pin +7.6 ps
-       (-2.5 ps in r11, before the later branch derates)
+     - sign-off hold at FF, functional mode: worst ``row_data`` pin
+       +10.7 ps (+7.6 ps in r12)
    * - B7
      - The minimum input delay of 0 ps from the top's mean arrival is the
        design's choice; integration must launch the shaper bus accordingly.
@@ -260,14 +260,14 @@ layouts of the release, run r12, unless another run is named.
      - Stated for integration (Integration notes, Clocks at the boundary).
        The input registers land ahead of the mean on a tree of their own and
        take at most one hold cell an input.
-     - 1,937 of the 2,048 ``in_data`` inputs have one hold
-       cell and 110 have two (a miss; none had two in r11)
+     - 2,046 of the 2,048 ``in_data`` inputs have one hold cell, and
+       ``in_data[550]`` and ``in_data[1782]`` have none (110 had two in r12)
    * - B8
      - There is no table at the fast corner, and wires do not scale like
        cells.
      - moderate
      - Every check runs at both corners.
-     - spread across the levels 111.9 ps at FF
+     - spread across the levels 131.2 ps at FF (open)
    * - B9
      - The ``cfg_clk`` output and the reference of the AXI budgets are not
        given.
@@ -281,16 +281,17 @@ layouts of the release, run r12, unless another run is named.
      - moderate
      - Shift mode gets its own round of hold repair in the layout flow, and
        is timed at both corners by sign-off and by the flat timing check.
-     - sign-off hold in shift mode +9.5 ps at SS and +1.4 ps at FF; flat
-       timing misses by 5.2 ps at FF on the ``dac<n>_clk`` outputs (open)
+     - sign-off hold in shift mode +31.4 ps at SS and +4.5 ps at FF, the
+       latter at an SRAM input and so an estimate; flat timing holds +8.7 ps
+       at FF, a pass (-5.2 ps on the ``dac<n>_clk`` outputs in r12)
    * - B11
      - The word clock spread ignores each partition's own divider, mux and
        route.
      - minor
      - The four partitions are one layout, fed by matched halves of the
        branch; the check measures the spread at the pins.
-     - spread of the late arrivals at the pins 5.7 ps
-       at SS and 4.4 ps at FF
+     - spread of the late arrivals at the pins 3.2 ps
+       at SS and 2.8 ps at FF
    * - B12
      - Clock uncertainty is carried into no row, and the integration
        assumptions are not listed.

@@ -1115,13 +1115,13 @@ so the synthesized line is smaller than the synthesis.
      - 35,400
      - 44,200
 
-The placed counts of the release, run r12, are 35,372 in the partition and
-44,189 at the top, of which 2,157 are hold cells on the shaper inputs: 110
-of the 2,048 ``in_data`` inputs have two, against the plan of one (listed as
-open in the README). In the partition, 1,329 hold cells sit on the
-``row_data`` inputs and most of the rest on scan paths. At the top, most repair cells are repeaters
-on the 2,048-bit buses between the west edge, the SRAM columns and the
-partitions on the east edge.
+The placed counts of run r15 are 35,302 in the partition and 44,410 at the
+top. Of the top's cells, 2,046 are hold cells on the shaper inputs, one on
+every ``in_data`` input but two, which need none. ``make cell-counts`` names
+1,978 of them, since 68 began as cells of the repairs and keep their names.
+In the partition, most hold cells sit on the ``row_data`` inputs and on scan
+paths. At the top, most repair cells are repeaters on the 2,048-bit buses
+between the west edge, the SRAM columns and the partitions on the east edge.
 
 Verification
 ============
