@@ -33,7 +33,8 @@ Each figure names the run that made it, and `runs/runs.rst` gives the
 commit of each run. Every figure of r15 comes from that one run at commit
 729cbbd: the whole sign-off of both levels with `--record` and the
 project's own checks, on the layouts that `make signoff` built from a clean
-checkout. Later commits change the documents and the records only.
+checkout. Later commits change the documents, the records and the mutant
+proofs only.
 
 | target (specification) | limit | `dac_channel` | `dac_serializer` | run |
 |---|---|---|---|---|
