@@ -4,6 +4,13 @@ set_clock_uncertainty -setup 26.7 [get_clocks clk_tx]
 # the word registers hang from the bypass mux behind the /4 divider flop, so the word clock starts on that mux output
 create_generated_clock -name clk_dac -source [get_ports clk_tx] -edges {1 5 9} [get_pins u_word_clock.u_clk_dac_mux.u_mux/Y]
 
+# word staging to word register: the staging registers load only at a core edge where the word
+# phase becomes 3, and the word clock rises only where it becomes 0, so no load falls on a word
+# clock edge or on the core edge after one (a resync reload gives exactly two core edges, proved
+# for every start state and word_sync sequence by the staging_hold proof of make proofs). Hold
+# is checked against the load two core cycles after the capture edge; setup stays single-cycle.
+set_multicycle_path -hold 2 -start -from [get_cells {*u_skew_delay_line.staged*}] -to [get_cells {u_word_register.word*}]
+
 # forwarded word clock, from its own divider flop one core cycle ahead of clk_dac
 create_generated_clock -name clk_dac_out -source [get_ports clk_tx] -edges {7 11 15} [get_ports dac_clk]
 set_clock_uncertainty -setup 106.7 [get_clocks {clk_dac clk_dac_out}]

@@ -567,6 +567,16 @@ in the constraints:
   simulation proves the phase, and a testbench assertion checks the word
   timing at the ports (Verification).
 
+* In the partition, the hold check from the word staging registers
+  (clk_tx) to the word register (clk_dac) is moved by two core cycles in
+  functional mode. The staging registers load only at a core edge where
+  the word phase becomes 3, and clk_dac rises only where it becomes 0, so a
+  load comes two or more core edges after a word clock edge, two after a
+  resync reload. A formal proof of the word clock generator, from any
+  start state and for any ``word_sync`` sequence, shows it (``make
+  proofs``). Setup keeps its single core cycle. The flat timing check
+  applies the same exception to each partition copy.
+
 Any later multicycle or false path inside one clock needs a proof or a
 testbench assertion as well as a written reason.
 
@@ -777,15 +787,15 @@ later than 350 ps. A pair of trees landed at different limits would be far
 apart (350 ps against 595 ps puts the read register and the channel input
 register 245 ps apart, finding R3).
 
-The partition's word register sets the window. Its clock passes the /4
-divider flop, an inverter and the clock mux before its tree, about 80 ps at
-the slow corner, and the word staging registers that feed it must not be
-clocked earlier than it, or 992 bits need hold cells. The staging registers
-are therefore the last clk_tx registers of a partition, and the partition's
-clock pin must be reached early enough that they land within 100 ps of the
-top's earliest register. Every clock cell (tree buffers, the divider flops,
-their inverters and muxes) is SLVT, which takes about a fifth off each cell
-stage and adds about 300 cells to the SLVT share.
+The partition's word register lands last. Its clock passes the /4 divider
+flop, an inverter and the clock mux before its tree, about 80 ps at the slow
+corner, after the word staging registers that it captures from. Those stay
+on the partition's clk_tx tree, since the RTL never loads them at a word
+clock edge or at the core edge after one, and the constraints check their
+hold into the word register two core cycles later (Revised budget). Every
+clock cell (tree buffers, the divider flops, their inverters and muxes) is
+SLVT, which takes about a fifth off each cell stage and adds about 300
+cells to the SLVT share.
 
 clk_tx budget
 -------------
@@ -946,8 +956,80 @@ width that sign-off extracts, give about 40 ps a segment, and more repeaters
 made it later, not earlier (run r10). The staging registers wait for the
 word register, about 50 ps behind the rest of the partition. With the top's
 registers held within their insertion limit, the spread across the levels
-then stays open. The input registers' lead adds the rest. This miss stands
-in the open items.
+then stays open. The input registers' lead adds the rest.
+
+Revised budget
+--------------
+
+The revision removes the two lags at the ends of the spread and keeps the
+trees and the partition branch as built in r13. Figures are mid arrivals
+from the project's clock checks, as in the table above.
+
+* The word staging registers stay on the partition's clk_tx tree, with no
+  delay cells. They load only at a core edge where the word phase becomes
+  3, and the word clock rises only where it becomes 0. A resync reload
+  sets the phase to 2, so a load can follow a word clock edge by two core
+  edges, never by fewer. The hold check from the staging registers to the
+  word register is therefore moved by two core cycles
+  (``set_multicycle_path -hold 2 -start``), and a formal proof over every
+  start state and ``word_sync`` sequence backs it (``make proofs``, with a
+  bad variant and a three-edge claim that must both fail). Setup stays a
+  single core cycle. In shift mode, where every flop runs on ``scan_clk``
+  and the exception does not apply, the word register's bypass lands at
+  the staging registers' mean.
+* The shaper input registers land at the mean of the top's other
+  registers. A register at the mean needs about 48 ps of hold delay at the
+  slow corner and 30 ps at the fast one. Each ``in_data`` port gets an
+  HB2xp67 hold cell as its port buffer (about 49 ps at SS and 25 ps at FF
+  on its load, from the kit's Liberty), and one pad behind it, sized from
+  HB1xp67 up, covers the rest and the flow's margins. The port buffer is
+  not counted as a hold cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - r15, SS
+     - r15, FF
+     - budget, SS
+     - budget, FF
+   * - shaper input registers
+     - 252 to 267
+     - 166 to 178
+     - 293 to 319
+     - 195 to 214
+   * - other top registers and SRAM clock pins
+     - 293 to 319
+     - 195 to 214
+     - 293 to 319
+     - 195 to 214
+   * - partition registers, staging aside
+     - 366 to 382
+     - 259 to 270
+     - 366 to 382
+     - 259 to 270
+   * - word staging registers
+     - 417 to 429
+     - 290 to 298
+     - 366 to 382
+     - 259 to 270
+   * - word register (clk_dac, not in the spread)
+     - 405 to 411
+     - 278 to 284
+     - 405 to 411
+     - 278 to 284
+   * - spread across the levels (limit 100)
+     - 177.0
+     - 131.2
+     - 89
+     - 75
+
+The other clock figures keep their limits and r15 values: the top's
+latest register within 350 ps (341.1), the clk_cfg crossing pairs within
+100 ps (79.3), and the word clocks within 50 ps (3.2). The staging to word
+register pairs become 25 to 45 ps, capture last, against 100. The 11 ps
+left at the slow corner is the budget's margin; a partition branch that
+lands later, or a top tree that lands earlier, takes it first.
 
 Power grid
 ==========

@@ -91,6 +91,10 @@ if {$flat_mode == "func"} {
       [get_pins $instance/u_word_clock.u_clk_dac_mux.u_mux/Y]
     set_clock_uncertainty -setup [expr {0.03 * 4 * [get_property [get_clocks clk_tx] period]}] [get_clocks $clock]
     set_clock_uncertainty -hold 8 [get_clocks $clock]
+    # the partition's own exception: its staging registers never load at a word clock edge or
+    # at the core edge after one, so their hold into the word register counts two core cycles on
+    set_multicycle_path -hold 2 -start -from [get_cells $instance/*u_skew_delay_line.staged*] \
+      -to [get_cells $instance/u_word_register.word*]
   }
 }
 if {$::clock_tree_built} {

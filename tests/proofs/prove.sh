@@ -40,8 +40,14 @@ make_mutant channel_input channel_input_survivor 2 \
 make_mutant channel_input channel_input_limit_seven 2 \
   's/^module channel_input\b/module channel_input_mutant/m; s/\(requested > OFFSET_WIDTH\x27\(LAST_OFFSET\)\)/(requested > (OFFSET_WIDTH\x27(LAST_OFFSET) ^ OFFSET_WIDTH\x27(2)))/'
 
+# the hold exception from the word staging registers to the word register: a bad variant that
+# loads the staging registers on the word clock's edge must fail
+make_mutant word_clock word_clock_early_stage 1 \
+  's/word_stage <= ~word_sync & \(word_phase_next == 2\x27d2\);/word_stage <= ~word_sync & (word_phase_next == 2\x27d3);/'
+
 cd "$work"
 sby -f resync_pending.sby
 sby -f gearbox_flush.sby
 sby -f offset_limit.sby
-echo "prove.sh: the three survivors proved equal, the three bad variants refuted"
+sby -f staging_hold.sby
+echo "prove.sh: the three survivors proved equal, the staging hold exception proved, the bad variants refuted"
