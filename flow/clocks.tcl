@@ -390,3 +390,44 @@ proc root_net {root} {
   lassign [split $root /] inst_name pin_name
   return [[[$block findInst $inst_name] findITerm $pin_name] getNet]
 }
+
+# clock pins of macros that the tree left more than a window ahead of the level's registers each
+# get delay cells, one at a time, two at most
+proc land_macro_clocks {macros window cell} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach {master pin clock} $macros {
+    set target [mean [flop_arrivals * $clock]]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] != $master} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      set path [get_pins [$inst getName]/$pin]
+      set before [clock_arrival $path $clock]
+      set time $before
+      for {set step 0} {$step < 2 && $time != "" && $target - $time > $window} {incr step} {
+        set name macro_clock_delay_$added
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set source [$iterm getNet]
+        lassign [center_of [$iterm getBBox]] x y
+        move_cells_to [list $buffer] [list $x $y]
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        estimate_parasitics -placement
+        set time [clock_arrival $path $clock]
+        incr added
+      }
+      if {$time != $before} {
+        puts [format "%s/%s: %.1f ps to %.1f ps, registers at %.1f ps" [plain_name $inst] $pin $before $time $target]
+      }
+    }
+  }
+  global_connect
+  puts "macro clock pins: $added delay cells"
+}

@@ -41,6 +41,9 @@ hold_clock_pins
 # trees start at the level's own clock roots, where it names them, not at the ports ahead of them
 set tree_nets [lmap root $clock_root_pins {root_net $root}]
 set tree_options [expr {[llength $tree_nets] ? [list -clk_nets [lmap net $tree_nets {$net getName}]] : {}}]
+if {$clock_cluster_diameter != ""} {
+  lappend tree_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$tree_options
 
@@ -86,6 +89,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 land_held_registers
 estimate_parasitics -placement
+if {[llength $macro_clock_pins]} {
+  land_macro_clocks $macro_clock_pins $macro_clock_window $macro_clock_delay_cell
+}
 
 # each divided clock is then moved down the core clock tree until its registers land a set
 # lead ahead of the core clock registers they capture from
@@ -139,7 +145,8 @@ foreach setting $divided_clocks {
 
 # in shift mode the bypass skips the divider flop, so it takes a later tap: the registers then
 # land the lead after their functional arrival, at the core clock registers' mean, and the ports
-# timed against that mean keep their hold
+# timed against that mean keep their hold. A level may aim the bypass so that its registers land
+# at its reference registers' mean instead.
 foreach setting $divided_clocks {
   lassign $setting divider_pattern registers clock reference reference_clock lead
   foreach divider $dividers {
@@ -153,8 +160,19 @@ foreach setting $divided_clocks {
       puts "$clock: bypass of [plain_name $flop] stays at the entry, its mux carries another clock"
       continue
     }
-    set bypass_target [expr {$functional + $lead - $bypass_mux_delay}]
-    set bypass_tap [nearest_tap [tree_taps $reference_clock] [center_of [$mux getBBox]] $bypass_target 10.0]
+    if {$bypass_at_reference} {
+      set lag [expr {[mean [flop_arrivals $reference $reference_clock]] - [mean [flop_arrivals $registers $clock]]}]
+      set bypass_target [expr {$functional + $lag - $bypass_mux_delay}]
+    } else {
+      set bypass_target [expr {$functional + $lead - $bypass_mux_delay}]
+    }
+    # the entry net itself is a tap too, for a target ahead of the tree's first buffer
+    set taps [tree_taps $reference_clock]
+    set entry_time [clock_arrival [get_pins [[lindex $divider 0] getName]/CLK] $reference_clock]
+    if {$entry_time != ""} {
+      lappend taps [list [lindex $divider 3] $entry_time {*}[net_entry [lindex $divider 3]]]
+    }
+    set bypass_tap [nearest_tap $taps [center_of [$mux getBBox]] $bypass_target 10.0]
     $bypass_pin disconnect
     $bypass_pin connect [lindex $bypass_tap 0]
     puts "$clock: bypass of [plain_name $flop] on [plain_name [lindex $bypass_tap 0]] at [lindex $bypass_tap 1] ps"

@@ -100,6 +100,8 @@ proc add_level_blockages {} {
 # placement
 set placement_density 0.62
 set port_buffer_cell BUFx4_ASAP7_75t_L
+set hold_buffered_ports {}
+set port_hold_cell {}
 
 # scan: seven chains on the core clock and one on the word clock, from scan_in[0] up
 set scan_chains {clk_tx 7 clk_dac 1}
@@ -122,7 +124,11 @@ set macro_grids {}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_cluster_size 32
+# clusters of up to 64 flops within 80 um take one level off the tree: the registers landed 20 ps
+# earlier after routing, with a clock pin slew of 30 ps at TT, and the spread across the levels
+# closes with margin (run r16)
+set clock_cluster_size 64
+set clock_cluster_diameter 80
 set divider_flop_cell SDFHx4_ASAP7_75t_SL
 set divider_side_buffer BUFx2_ASAP7_75t_L
 set divider_clock_buffer BUFx8_ASAP7_75t_SL
@@ -137,7 +143,7 @@ set clock_spread_limit 1000.0
 set divided_clock_window 5.0
 set bypass_mux_delay 15.0
 set clock_root_pins {}
-set delay_core_registers 1
+set delay_core_registers 0
 set clock_max_skew 40
 set repair_max_slew 290
 set setup_margin 10
@@ -145,13 +151,20 @@ set hold_margin 15
 set routed_hold_margin 5
 set routed_hold_options {}
 set global_route_hold_margin 15
-set shift_hold_repair 0
+# in shift mode the word register's clock comes through the bypass on the clock entry and lands
+# level with the staging registers, which the functional exception does not cover there. On the
+# first buffer's output the D inputs missed by up to 7.7 ps at FF, and shift hold repair with a
+# 10 ps margin then padded all 992 (trial builds for r16); from the entry, it pads those that miss.
+set shift_hold_repair 1
 set shift_hold_margin 0
 set routed_input_pad_margin 0.0
 set clock_branch_derate {}
 set abstract_free_layer {}
 set padded_input_ports {}
 set core_tree_clock clk_tx
+set macro_clock_pins {}
+set macro_clock_window 0.0
+set macro_clock_delay_cell {}
 set core_tree_latest 0.0
 set cts_hold_options {}
 set input_pad_margin 0.0
@@ -174,12 +187,15 @@ set clock_groups {
 }
 set clock_macro_pins {}
 
-# the word clock dividers; the staging registers wait behind delay cells until they reach the word
-# register less 8 ps, so that a cell's step of about 28 ps lands them on either side of it. Hold
-# from staging to the word register then rests on the staging flop's clock-to-output, at least 20 ps.
+# the word clock dividers stay at the clock entry, and the word register lands behind them, after
+# the staging registers that it captures from. The staging registers stay on the core tree: their
+# hold check into the word register is moved two core cycles by the constraints. In shift mode
+# the bypass lands the word register at the staging registers' mean, since every flop then runs
+# on the one scan clock and the staging registers feed it there too.
 set divided_clocks {
-  {u_word_clock.clk_dac*_divider* u_word_register.* clk_dac *u_skew_delay_line.staged* clk_tx -8.0}
+  {u_word_clock.clk_dac*_divider* u_word_register.* clk_dac *u_skew_delay_line.staged* clk_tx 0.0}
 }
+set bypass_at_reference 1
 
 # routing: global route keeps a share of each layer for pin access and the router's detours
 set routing_adjustments {

@@ -273,6 +273,9 @@ proc add_level_blockages {} {
 # placement
 set placement_density 0.6
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# the shaper inputs' port buffers are hold cells, sized below with their input registers
+set hold_buffered_ports {in_data*}
+set port_hold_cell HB3xp67_ASAP7_75t_L
 
 # scan: seven chains on the core clock and one on the configuration clock; the partition
 # chains run from scan_in[8] up, straight through to the partitions
@@ -314,6 +317,7 @@ set clock_wire_layer M6
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_cluster_size 32
+set clock_cluster_diameter {}
 set divider_flop_cell SDFHx4_ASAP7_75t_SL
 set divider_side_buffer BUFx2_ASAP7_75t_L
 set divider_clock_buffer BUFx8_ASAP7_75t_SL
@@ -329,24 +333,32 @@ set clock_root_fine_cell BUFx12_ASAP7_75t_SL
 # registers, whose branch hangs from the root mux ahead of them, as far as the top's insertion
 # limit of 350 ps allows. Their count follows the tree as built: two fixed cells put the latest
 # register at 345.5 ps in run r11 and at 372.3 ps in run r12, whose placement differed. The aim
-# is on the estimate before the partition branch and the input registers' tree join the entry
-# net, which then landed the registers 3 ps later at the own checks than that step read (356.2
-# ps there, 352.9 ps measured, run r13), and it leaves about 10 ps for a placement that moves.
-# With the register file's tree, which stays at the entry, it also keeps the clk_cfg crossing
-# pairs within their 100 ps.
+# is on the step's estimate, before the partition branch and the input registers' tree join the
+# entry net. The own checks read the latest register about 3 ps later than the step in run r13
+# and 0.7 ps later in a trial build for r16, so 344 ps leaves room below the limit. With the
+# register file's tree, which stays at the entry, it also keeps the clk_cfg crossing pairs within
+# their 100 ps.
 set core_tree_clock clk_tx
-set core_tree_latest 348.0
+set core_tree_latest 344.0
+# the tree put four SRAM clock pins 25 to 35 ps ahead of the registers' mean in one build and
+# none in the build before, with the same settings; those more than 15 ps ahead get a delay cell
+set macro_clock_pins {fakeram7_64x256 clk clk_tx}
+set macro_clock_window 15.0
+set macro_clock_delay_cell BUFx8_ASAP7_75t_L
 set clock_spread_limit 72.0
 set divided_clock_window 60.0
 set bypass_mux_delay 15.0
+set bypass_at_reference 0
 set clock_root_pins {u_clock_generator.u_root_mux.u_mux/Y u_clock_generator.u_cfg_mux.u_mux/Y}
 
 # the shaper input registers get a tree of their own, whose root joins the core clock tree where
-# they land a lead ahead of the mean arrival of the other registers: their inputs' minimum delay of
-# 0 ps counts from that mean, and registers at the mean took about 2.7 hold cells an input (5,515
-# on in_data, run r09)
+# they land at the mean arrival of the other registers, from which their inputs' minimum delay of
+# 0 ps counts. Hold repair alone put about 2.7 cells on each input there (5,515 on in_data, run
+# r09); a hold cell as the port buffer and one sized pad behind it cover the same. A lead ahead
+# of the mean (41 ps, run r15) saved the port buffer but widened the clk_tx spread by as much.
 set input_registers u_input_port.entry_data*
-set input_register_lead 50.0
+set input_register_lead 0.0
+set input_delay_window 10.0
 lappend clock_root_pins input_clock_root/Y
 # in_valid and in_start feed logic as well as registers, and a hold cell at their ports slowed
 # that logic by 90 ps, so they are left to hold repair
@@ -495,13 +507,15 @@ proc route_partition_branch {} {
   puts "partition branch: $trunks nets on $::clock_trunk_layers"
 }
 
-# the input registers' tree first hangs on the root mux, to measure it, then on the tap that lands
-# it the lead ahead of the other registers
+# the input registers' tree hangs on the root mux, where it lands about 55 ps ahead of the other
+# registers, and delay cells at its root bring it to their mean. A tap of the core tree served
+# while the tree aimed ahead of the mean (run r15); aimed at the mean, its 2,048 registers loaded
+# a leaf net and landed 40 ps past the aim.
 proc land_held_registers {} {
   set root_mux [[ord::get_db_block] findInst u_clock_generator.u_root_mux.u_mux]
   set entry [[$root_mux findITerm Y] getNet]
-  set input [$::input_clock_root findITerm A]
-  $input connect $entry
+  set root [$::input_clock_root findITerm A]
+  $root connect $entry
   estimate_parasitics -placement
   set others {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -521,16 +535,28 @@ proc land_held_registers {} {
   }
   set aim [expr {[mean $times] - $::input_register_lead}]
   set now [mean [flop_arrivals $::input_registers clk_tx]]
-  set entry_time [clock_arrival [get_pins [$::input_clock_root getName]/A] clk_tx]
-  # a tap of the input registers' own tree would close a loop
-  set taps [lsearch -all -inline -not -glob [lmap tap [tree_taps clk_tx] {list [[lindex $tap 0] getName] {*}$tap}] *input_clock*]
-  set tap [nearest_tap [lmap tap $taps {lrange $tap 1 end}] [center_of [$::input_clock_root getBBox]] [expr {$entry_time + $aim - $now}] 8.0]
-  if {$aim > $now + 4.0 && $tap != ""} {
-    $input disconnect
-    $input connect [lindex $tap 0]
-    estimate_parasitics -placement
+  puts "input registers at [format %.1f $now] ps on the root mux, aim [format %.1f $aim] ps"
+
+  # a cell at a time while the registers are more than half a cell short of the aim; a cell
+  # that passes the aim by as much is taken again as the faster one, or taken out
+  set added 0
+  for {set index 0} {$index < 4 && $aim - $now > $::input_delay_window} {incr index} {
+    set root [delay_tree_root $entry {} $::clock_root_delay_cell input_$index $root]
+    incr added
+    set now [mean [flop_arrivals $::input_registers clk_tx]]
+    if {$now - $aim > $::input_delay_window} {
+      [$root getInst] swapMaster [[ord::get_db] findMaster $::clock_root_fine_cell]
+      estimate_parasitics -placement
+      set now [mean [flop_arrivals $::input_registers clk_tx]]
+    }
+    if {$now - $aim > $::input_delay_window} {
+      remove_tree_root_delay $root
+      incr added -1
+      set now [mean [flop_arrivals $::input_registers clk_tx]]
+      break
+    }
   }
-  puts "input registers at [format %.1f [mean [flop_arrivals $::input_registers clk_tx]]] ps, aim [format %.1f $aim] ps"
+  puts "input registers at [format %.1f $now] ps behind $added delay cells, aim [format %.1f $aim] ps"
 }
 
 proc attach_clock_pins {} {

@@ -163,6 +163,51 @@ proc buffer_logic_ports {cell} {
   puts "ports: $added buffers at ports that met logic, $kept buffers of the netlist kept at their ports"
 }
 
+# inputs whose registers land at the mean clock arrival, from which their minimum input delay
+# counts, take a hold cell of the kit as their port buffer, and a pad behind it where that is short
+proc buffer_hold_ports {patterns cell} {
+  if {![llength $patterns]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  foreach port [get_ports $patterns] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set name port_buffer_hold_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr added
+  }
+  global_connect
+  puts "ports: $added inputs buffered by $cell"
+}
+
+# the net that a port's pad goes on: behind the port's own hold buffer where it has one
+proc pad_net {port} {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1} {
+    set cell [get_full_name [get_cells -of_objects $loads]]
+    if {[string match port_buffer_hold_* $cell]} {
+      return [get_full_name [get_nets -of_objects [get_pins $cell/Y]]]
+    }
+  }
+  return [get_full_name $net]
+}
+
 # an input whose registers miss hold gets one hold cell, the smallest of the list that covers
 # the miss at both corners, and each later stage sizes that cell up where the miss has grown.
 # Hold repair would string several small cells on the input instead, one a stage, as the clock
@@ -173,6 +218,26 @@ proc hold_pad {name hold} {
   foreach pin {A Y} {
     [[$inst findITerm $pin] getNet] setDoNotTouch $hold
   }
+}
+
+# a pad between a net and its loads, beside the first load. The resizer's own insertion refuses
+# a net whose driver is kept, as a port's hold buffer is.
+proc insert_pad {net_name cell name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+  lassign [center_of [[[lindex $loads 0] getInst] getBBox]] x y
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $inner
+  return $name
 }
 
 proc input_slack {net} {
@@ -188,7 +253,7 @@ proc pad_input_ports {patterns cells aim estimate} {
   set pads {}
   set missed {}
   foreach port [get_ports $patterns] {
-    set net [get_full_name [get_nets -of_objects $port]]
+    set net [pad_net $port]
     set pad ""
     foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
       set cell [get_full_name [get_cells -of_objects $pin]]
@@ -206,10 +271,11 @@ proc pad_input_ports {patterns cells aim estimate} {
     }
   }
   foreach net $missed {
-    set cell [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets $net] \
-      -buffer_name hold_input_[llength $pads] -net_name hold_input_[llength $pads]_net]
-    set name [get_full_name $cell]
-    lappend pads [list $name [get_full_name [get_nets -of_objects [get_pins $name/Y]]] 0]
+    set name [insert_pad $net [lindex $cells 0] hold_input_[llength $pads]]
+    lappend pads [list $name ${name}_net 0]
+  }
+  if {[llength $missed]} {
+    global_connect
   }
   {*}$estimate
 

@@ -2,8 +2,10 @@ source flow/common.tcl
 source flow/pins.tcl
 open_stage 5_scan_stitch
 
-# every port that would meet logic gets a buffer of its own
+# every port that would meet logic gets a buffer of its own, and the level's hold-timed inputs
+# a hold cell
 buffer_logic_ports $port_buffer_cell
+buffer_hold_ports $hold_buffered_ports $port_hold_cell
 
 # legalize, then repair at the slow corner with the derates and uncertainty of the constraints
 detailed_placement

@@ -11,6 +11,9 @@ set_wire_values
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(RCX_RULES)
 extract_parasitics -for_timing
+# the port budgets' reference register is picked again on the extracted wires
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 # shift-mode views take their own names and leave the layout views alone
 if {[info exists ::env(VIEW_MODE)]} {
   set name ${level}_$::env(VIEW_MODE)_$corner
