@@ -104,6 +104,7 @@ set core_middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xM
 set core_middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set data_bus [expr {$level eq "dac_channel" ? "row_data" : "in_data"}]
 set write_chains 1
+set repeated_chains {}
 
 switch $case {
   shrink_core {
@@ -157,6 +158,20 @@ switch $case {
     set port [expr {$level eq "dac_channel" ? "dac_data\[5\]" : "in_start"}]
     set edge [expr {$level eq "dac_channel" ? "east" : "west"}]
     move_pin $port [expr {$level eq "dac_channel" ? "M6" : "M8"}] $edge [pin_y $port]
+  }
+  no_supply_wires {
+    foreach net [$block getNets] {
+      foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+      }
+    }
+  }
+  no_supply_ports {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        odb::dbBTerm_destroy $bterm
+      }
+    }
   }
   supply_strap {
     set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
@@ -278,6 +293,22 @@ switch $case {
     $first connect $second_net
     $second connect $first_net
   }
+  invert_link {
+    # an inverter between flops 20 and 21 of chain 5 turns the polarity of the rest of the chain,
+    # which the chain file still lists as the stitch wrote it
+    set flops [flops_of 5]
+    lassign [[lindex $flops 19] getOrigin] x y
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] scan_break_inverter]
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    set link [odb::dbNet_create $block scan_break_link]
+    [$inverter findITerm A] connect [qn_net [lindex $flops 19]]
+    [$inverter findITerm Y] connect $link
+    move_si [lindex $flops 20] $link
+  }
+  repeat_chain {
+    lappend repeated_chains 3
+  }
   drop_chain {
     dict unset headers 7
     dict unset members 7
@@ -298,7 +329,8 @@ write_db $bad_db
 if {$write_chains} {
   set channel [open $bad_chains w]
   puts $channel "# chain INDEX SCAN_IN SCAN_OUT CLOCK LENGTH"
-  dict for {index header} $headers {
+  foreach index [concat [dict keys $headers] $repeated_chains] {
+    set header [dict get $headers $index]
     set flops [dict get $members $index]
     if {[llength $header] == 5} {
       lappend header [llength $flops]
