@@ -299,3 +299,90 @@ layouts of the release run r15, unless another run is named.
      - The uncertainty is in the constraints and in every timing check.
        The integration assumptions are in the integration notes.
      - sign-off timing of both modes
+
+Revised clock budget review
+===========================
+
+The revised clk_tx budget (Clock tree, Revised budget) was reviewed from the
+requirements and the budget alone before the trees were rebuilt to it. The
+review confirmed the hold exception and the setup of the staging path, and
+found the faults below. Figures are from the project's own clock checks and
+flat timing on the layouts of run r17 unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - response
+     - measured
+   * - V1
+     - The budget does not say which arrivals the skew figures take. With
+       the 5% derates set against each other, 382 ps late against 293 ps
+       early reads about 119 ps.
+     - serious
+     - The budget now states it: skew is held on mid arrivals, the arrival
+       that the tree delivers, and every timing check counts the derates on
+       its own paths. The partition tree was made shallower as well, which
+       leaves 24 ps at SS on the mid arrivals. On late against early
+       arrivals the target is not met, and that reading is listed as a
+       weakness.
+     - 76.2 ps at SS and 69.3 ps at FF on mid arrivals; 124.6 and 101.2 ps
+       late against early, without credit for the shared path
+   * - V2
+     - The read registers now lead the channel input registers by about
+       60 ps, not the 30 ps the plan gives, and the ``row_data`` hold delay
+       is not recomputed.
+     - moderate
+     - Hold repair at the top pads ``row_data`` where the wire does not
+       cover the lead; the earlier partition tree shortens the lead again.
+     - flat timing, worst ``row_data`` hold at FF +29.0 ps; the top's
+       sign-off hold at FF +2.9 ps, at a clk_cfg crossing
+   * - V3
+     - The pad is sized for a register at the mean, but the group spreads
+       13 ps at SS and 9.5 ps at FF around it.
+     - moderate
+     - Each pad is sized against its own input's slack at both corners,
+       from HB1xp67 up, and the port buffer became HB3xp67 when 202 inputs
+       stayed short at HB4xp67 with HB2xp67 (r16).
+     - no input under the routed pad aim of 13 ps (r16, build 7); the
+       top's sign-off hold at FF +2.9 ps, not on an ``in_data`` path
+   * - V4
+     - The staging to word register pairs are 23 to 45 ps at SS, not 25 to
+       45, and the fast corner is not given.
+     - minor
+     - Both corners are given from the measurement.
+     - 59.6 ps at SS and 34.4 ps at FF, capture last
+   * - V5
+     - The 348 ps aim is said to leave 10 ps below 350, which has the sign
+       of the correction wrong.
+     - minor
+     - The aim is now 344 ps on the clock step's estimate, and the text
+       gives the measured difference (the own checks read 3 ps later than
+       the step in r13 and 0.7 ps later in r16).
+     - latest top register 339.1 ps against 350
+   * - V6
+     - The carried-over crossing pair, word clock and insertion figures have
+       no fast-corner value.
+     - minor
+     - Both corners are given where the check measures both; insertion is
+       judged at SS, where the tree's landing is planned.
+     - clk_cfg crossing pairs 67.1 and 52.4 ps, word clocks 2.7 and 2.3
+       ps
+   * - V7
+     - The HB3xp67 port buffer is a hold cell by type, so "at most one hold
+       cell an input" depends on how cells are counted.
+     - minor
+     - The count is by origin, as in Sizes: the port's cell is a port
+       buffer and the pad the input's one hold cell. By type, each input
+       passes two or three cells of the kit's hold family.
+     - at most one pad or repair hold cell on each ``in_data`` input
+
+The review also asked three questions that the two documents could not
+answer. Skew at the ports is judged per level, from each level's own mean.
+The word clock generator has no reset, and only ``word_sync`` sets its
+phase, so the proof's free start state covers every reset. In shift mode,
+``scan_en`` is held at 1, but the kit's scan flop times its D input in
+either state, so the staging path is timed there too.

@@ -800,6 +800,10 @@ cells to the SLVT share.
 clk_tx budget
 -------------
 
+The first budget is kept below with its as-built figures. The revised
+budget that follows them replaces its lines for the staging registers, the
+shaper input registers and the partition tree.
+
 Late arrivals at the slow corner, from the edge at the ``clk_tx`` port. The
 fast corner lands at about 0.6 of each figure.
 
@@ -961,29 +965,41 @@ then stays open. The input registers' lead adds the rest.
 Revised budget
 --------------
 
-The revision removes the two lags at the ends of the spread and keeps the
-trees and the partition branch as built in r13. Figures are mid arrivals
-from the project's clock checks, as in the table above.
+The revision removes the two lags at the ends of the spread, and takes one
+level off the partition's tree. The top's trees and the partition branch
+stay as built in r13. Figures are mid arrivals (the mean of the early and
+late arrival at a clock pin) from the project's clock checks, the arrivals
+that the skew targets are held on. Timing checks count the 5% derates on
+the same paths. Set against each other, the latest late arrival in the
+partitions and the earliest early arrival at the top are 124.6 ps apart at
+SS and 101.2 ps at FF in r17, which the target would not meet on that
+reading.
 
 * The word staging registers stay on the partition's clk_tx tree, with no
   delay cells. They load only at a core edge where the word phase becomes
   3, and the word clock rises only where it becomes 0. A resync reload
   sets the phase to 2, so a load can follow a word clock edge by two core
   edges, never by fewer. The hold check from the staging registers to the
-  word register is therefore moved by two core cycles
-  (``set_multicycle_path -hold 2 -start``), and a formal proof over every
-  start state and ``word_sync`` sequence backs it (``make proofs``, with a
-  bad variant and a three-edge claim that must both fail). Setup stays a
-  single core cycle. In shift mode, where every flop runs on ``scan_clk``
-  and the exception does not apply, the word register's bypass lands at
-  the staging registers' mean.
+  word register is therefore moved by two core cycles (Constraints), and a
+  formal proof backs it. Setup stays a single core cycle. In shift mode,
+  where every flop runs on ``scan_clk`` and the exception does not apply,
+  the word register's bypass hangs on the clock entry, so that the word
+  register lands level with the staging registers, and shift hold repair
+  pads any D input that still misses.
 * The shaper input registers land at the mean of the top's other
-  registers. A register at the mean needs about 48 ps of hold delay at the
-  slow corner and 30 ps at the fast one. Each ``in_data`` port gets an
-  HB2xp67 hold cell as its port buffer (about 49 ps at SS and 25 ps at FF
-  on its load, from the kit's Liberty), and one pad behind it, sized from
-  HB1xp67 up, covers the rest and the flow's margins. The port buffer is
-  not counted as a hold cell.
+  registers, behind delay cells at the root of their own tree. A register
+  at the mean needs about 48 ps of hold delay at the slow corner and 30 ps
+  at the fast one, more for the registers of the group that land after the
+  mean. Each ``in_data`` port gets an HB3xp67 hold cell as its port buffer
+  (about 75 ps at SS and 37 ps at FF on its load), and a pad behind it,
+  sized from HB1xp67 up against each input's own slack at both corners,
+  covers the rest and the flow's margins. Counted by origin, as in Sizes,
+  the port's cell is a port buffer and the pad is the input's one hold
+  cell.
+* The partition's clock tree clusters up to 64 flops within 80 um, one
+  level fewer than with 32, and lands its registers about 20 ps earlier.
+* SRAM clock pins that the tree leaves more than 15 ps ahead of the top's
+  registers get a delay cell.
 
 .. list-table::
    :header-rows: 1
@@ -992,44 +1008,51 @@ from the project's clock checks, as in the table above.
      - r15, SS
      - r15, FF
      - budget, SS
-     - budget, FF
+     - r17, SS
+     - r17, FF
    * - shaper input registers
      - 252 to 267
      - 166 to 178
      - 293 to 319
-     - 195 to 214
+     - 301 to 310
+     - 192 to 203
    * - other top registers and SRAM clock pins
      - 293 to 319
      - 195 to 214
      - 293 to 319
-     - 195 to 214
+     - 291 to 317
+     - 190 to 215
    * - partition registers, staging aside
      - 366 to 382
      - 259 to 270
-     - 366 to 382
-     - 259 to 270
+     - 346 to 362
+     - 360 to 367
+     - 251 to 260
    * - word staging registers
      - 417 to 429
      - 290 to 298
-     - 366 to 382
-     - 259 to 270
+     - 346 to 362
+     - 361 to 367
+     - 252 to 259
    * - word register (clk_dac, not in the spread)
      - 405 to 411
      - 278 to 284
      - 405 to 411
-     - 278 to 284
+     - 419 to 424
+     - 285 to 290
    * - spread across the levels (limit 100)
      - 177.0
      - 131.2
-     - 89
-     - 75
+     - 69
+     - 76.2
+     - 69.3
 
-The other clock figures keep their limits and r15 values: the top's
-latest register within 350 ps (341.1), the clk_cfg crossing pairs within
-100 ps (79.3), and the word clocks within 50 ps (3.2). The staging to word
-register pairs become 25 to 45 ps, capture last, against 100. The 11 ps
-left at the slow corner is the budget's margin; a partition branch that
-lands later, or a top tree that lands earlier, takes it first.
+The partition's registers land 14 ps later than the budget, since the
+partition pins moved with the top's rebuilt placement. The other clock
+figures stay within their limits in r17: the top's latest register at 339.1
+ps against 350, the clk_cfg crossing pairs at 67.1 ps at SS and 52.4 ps at
+FF, and the word clocks within 2.7 and 2.3 ps. The staging to word register
+pairs are 59.6 ps apart at SS and 34.4 ps at FF, capture last, against 100.
 
 Power grid
 ==========
@@ -1171,39 +1194,62 @@ so the synthesized line is smaller than the synthesis.
 
    * - cells
      - partition
+     - partition, r17
      - top
+     - top, r17
    * - synthesized
      - 29,900
+     - 29,885
      - 15,900
-   * - port buffers (the DAC ports at the top)
+     - 17,241
+   * - port buffers (the DAC ports and the shaper inputs' hold cells at the
+       top)
      - 26
-     - 4,060
+     - 34
+     - 6,110
+     - 6,110
    * - clock trees
-     - 400
+     - 200
+     - 178
      - 450
+     - 332
    * - scan enable trees
      - 300
+     - 304
      - 190
+     - 189
    * - hold cells on the shaper inputs, at most one an input
      -
+     -
      - 2,050
+     - 1,715
    * - other hold cells (scan paths, partition inputs, SRAM pins)
-     - 4,050
+     - 3,900
+     - 3,886
      - 1,050
+     - 894
    * - timing and slew repair (repeaters on the long buses)
      - 725
+     - 724
      - 20,500
+     - 19,817
    * - placed
-     - 35,400
-     - 44,200
+     - 35,050
+     - 35,011
+     - 46,250
+     - 46,298
 
-The placed counts of run r15 are 35,302 in the partition and 44,410 at the
-top. Of the top's cells, 2,046 are hold cells on the shaper inputs, one on
-every ``in_data`` input but two, which need none. ``make cell-counts`` names
-1,978 of them, since 68 began as cells of the repairs and keep their names.
-In the partition, most hold cells sit on the ``row_data`` inputs and on scan
-paths. At the top, most repair cells are repeaters on the 2,048-bit buses
-between the west edge, the SRAM columns and the partitions on the east edge.
+The revised clock budget (Clock tree) moved three lines. The shaper inputs'
+port buffers are hold cells of the kit, one an input, which adds 2,048 port
+buffers at the top. The partition lost the word register's hold cells and
+the staging registers' delay cells, and its tree lost a level. Of the top's
+2,048 ``in_data`` inputs, 1,715 have one pad, 26 have one hold cell that
+the repairs put in, and the rest none; no input has two. The repair cells
+on these inputs are counted with the repairs by ``make cell-counts``, which
+names a cell's origin from its name. In the partition, most hold cells sit
+on the ``row_data`` inputs and on scan paths. At the top, most repair cells
+are repeaters on the 2,048-bit buses between the west edge, the SRAM
+columns and the partitions on the east edge.
 
 Verification
 ============
