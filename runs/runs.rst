@@ -218,3 +218,27 @@ record beside this table.
      - 0
      - 5,696.1 (top cells); 5,114.2 (partition)
      - r15_closure_signoff.rst
+   * - r16
+     - fcb660b
+     - both
+     - eight builds of the revised trees to GDS with the own checks, and
+       three partition trials of the tree's clusters
+     - +49.0 (top, route estimate, build 7); partition +42.1
+     - 0
+     - +3.4 (top, route estimate); own checks
+     - 0
+     - -
+     - -
+     - r16_spread_closure.rst
+   * - r17
+     - 5dd71e6
+     - both
+     - ``make signoff`` from a clean checkout with ``--record``: whole
+       sign-off of both levels (both PASS), every own check passing
+     - +53.3 (sign-off); partition +44.3
+     - 0
+     - +2.9 (FF, clk_cfg crossing); partition +1.2 (shift, FF)
+     - 0
+     - 0
+     - 5,780.8 (top cells); 5,080.9 (partition)
+     - r17_closure_signoff.rst
