@@ -87,6 +87,13 @@ limit.
 ps against 350. The core tree's aim went from 348 to 344 ps on the step's
 estimate, and the latest register then read 339.1 ps.
 
+**Timing views.** The views were written from constraints read before
+extraction, and the port budgets' reference register moves with the wires
+(r13). The view step now reads the constraints again once the wires are
+extracted. On a rebuild of r15's commit, the partition's slow and fast
+Liberty views written both ways were identical, line for line, apart from
+their dates, so nothing moved there; the change stands for later layouts.
+
 Builds
 ------
 
