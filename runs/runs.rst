@@ -242,3 +242,15 @@ record beside this table.
      - 0
      - 5,780.8 (top cells); 5,080.9 (partition)
      - r17_closure_signoff.rst
+   * - r18
+     - 5dd71e6
+     - both
+     - release 1.1: ``signoff run --release`` at both levels on the r17
+       build (both PASS)
+     - +53.3 (sign-off); partition +44.3
+     - 0
+     - +2.9 (FF); partition +1.2 (shift, FF)
+     - 0
+     - 0
+     - 5,780.8 (top cells); 5,080.9 (partition)
+     - r18_release.rst
