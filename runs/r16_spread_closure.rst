@@ -20,8 +20,8 @@ Causes and fixes
 the word phase becomes 3, and the word clock rises only where it becomes 0.
 ``make proofs`` now proves that a load follows a word clock edge by two core
 edges at least, from any start state and for any ``word_sync`` sequence. A
-claim of three edges fails, on the resync reload that the review of the
-issue pointed to::
+claim of three edges fails, on a resync reload during a phase-0 cycle, which
+puts a load two core edges after a word clock edge::
 
    SBY [staging_hold_rtl] DONE (PASS, rc=0)
    SBY [staging_hold_three_edges] DONE (FAIL, rc=0)
