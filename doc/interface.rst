@@ -278,36 +278,46 @@ The scale s (0 to 15) of the block then gives
 * y = floor((x + 2^(s-1)) / 2^s) for s of 1 or more, which rounds half up
   and is computed without overflow.
 
-y is clipped to -128 to 127 and sent as an 8-bit two's complement code. The
-idle code is 0x00, and an idle word is 124 idle codes.
+y is clipped to -128 to 127 and sent as an 8-bit offset binary code, y + 128,
+which is the two's complement code of y with bit 7 inverted. Codes therefore
+run from 0x00 for -128 to 0xFF for 127. The idle code is 0x80, the code of
+y = 0, and an idle word is 124 codes of 0x80.
 
 .. list-table:: Examples
    :header-rows: 1
 
    * - x
      - s
+     - y
      - code
    * - 383
      - 8
-     - 1 (0x01)
+     - 1
+     - 0x81
    * - 384
      - 8
-     - 2 (0x02)
+     - 2
+     - 0x82
    * - -384
      - 8
-     - -1 (0xFF)
+     - -1
+     - 0x7F
    * - -385
      - 8
-     - -2 (0xFE)
+     - -2
+     - 0x7E
    * - 65,534
      - 8
-     - 127 (0x7F), clipped
+     - 127, clipped
+     - 0xFF
    * - 200
      - 0
-     - 127 (0x7F), clipped
+     - 127, clipped
+     - 0xFF
    * - -65,536
      - 15
-     - -2 (0xFE)
+     - -2
+     - 0x7E
 
 DAC words
 =========
@@ -375,7 +385,7 @@ address reaches the register of the word that contains it (0x05 is CONTROL).
      - RO
      - 31:0
      - identifier
-     - 0x4453_0001
+     - 0x4453_0002
    * - 0x04
      - CONTROL
      - WO
@@ -412,6 +422,9 @@ address reaches the register of the word that contains it (0x05 is CONTROL).
      - 11:8, 15:12, 19:16, 23:20
      - OFFSET0, OFFSET1, OFFSET2, OFFSET3
      - 0
+
+The low half of ID is the revision of the design, 1 for release 1.1 and 2 for
+release 1.2.
 
 Bits not listed read as 0 and ignore writes. Unmapped addresses read 0 and
 ignore writes, and every response is OKAY. For CHANNEL registers, byte strobe
@@ -483,12 +496,13 @@ there or at the next edge.
      - runs
      - as tx alone
    * - partitions
-     - pipelines cleared, tail zero, gearbox empty, offset history zero,
-       active offsets zero, staging zero
+     - pipelines cleared, tail zero, gearbox empty, offset history idle,
+       active offsets zero, staging idle
      - run on, take the defaults at the next ``row_first``
      - as tx alone
    * - DAC ports
-     - idle words within two word-clock periods, word clocks running
+     - idle words (codes 0x80) within two word-clock periods, word clocks
+       running
      - run on
      - word clocks stop low
    * - registers
@@ -523,7 +537,7 @@ after it restarts. When the hold ends, the word register first takes a word
 at the first edge where the phase becomes 0. ``dac<n>_clk`` stays low at that
 edge and gives its first rising edge at the next edge where the phase
 becomes 3, three core cycles later, so the first word that the DAC takes is
-an idle word. What the DAC takes just before the clocks
+an idle word (124 codes of 0x80). What the DAC takes just before the clocks
 stop is not specified. After scan shift both resets must be applied, as at
 power-up.
 

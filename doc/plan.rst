@@ -96,7 +96,8 @@ override, so it has one set of views.
      - /4 divider, forwarded-clock divider, scan bypass
    * - partition
      - ``word_register``
-     - 992 flops on clk_dac at the east edge
+     - 992 flops on clk_dac at the east edge, bit 7 of each code inverted
+       on the way in
 
 SRAMs, clock muxes and synchronizers are instantiated only through the
 wrappers ``sram_bank``, ``clock_mux`` and ``reset_sync``. No clock gate is
@@ -186,6 +187,13 @@ loss. It then shifts right by the block's scale with round half up, clips to
 8 bits and forms the codes. The exact arithmetic, the tail after reset and
 the idle code are in the interface specification (Sample formats).
 
+Every sample and code inside the partition is two's complement, in the
+overlap tail, the gearbox and its idle fill, the delay history and the
+staging register, and an idle word there is made of zero codes. The word
+register alone converts. As it takes a word from the staging register it
+inverts bit 7 of each code, so the DAC receives offset binary codes
+(y + 128) and an idle word leaves as 124 codes of 0x80.
+
 The partition takes ``cfg_scale`` and ``cfg_offset`` in the cycle of
 ``row_first`` and carries them with row 0, so every row of a block uses one
 setting. The scale applies at the scale stage to the rows of that block. The
@@ -203,7 +211,8 @@ cycles, and two blocks start at least 64 cycles apart. The take rule is:
 
 * If the buffer held at least 31 samples before that edge and the partition
   is not flushing, the oldest 31 samples leave as the undelayed word.
-* Otherwise the undelayed word is idle (31 zero codes).
+* Otherwise the undelayed word is idle (31 zero codes, which leave the word
+  register as 0x80).
 
 The balance is exact. A block gives 62 rows of 8 samples a sub-lane, which is
 496 samples, or 16 words of 31, and 16 words at one word every four core
@@ -268,7 +277,8 @@ but that word carries its last o_new samples:
   are sent twice.
 * If at least one idle word lies between the blocks, the previous undelayed
   word is idle, so only the number of zero codes between the blocks changes
-  and no sample of either block is dropped or repeated.
+  (idle codes of 0x80 at the DAC) and no sample of either block is dropped
+  or repeated.
 
 Offsets run from 0 to ``DELAY_DEPTH``-1, which is 0 to 5 sub-lane samples
 at the current depth of 6. The clamping rules are in the interface
@@ -474,12 +484,12 @@ reads the registered ``forward_enable``, as it stood before each edge, so it
 stays low at that edge. Its first rising edge comes at the next edge where
 the phase becomes 3, three core cycles after the first word-register edge,
 and it gives no pulse before that. The word
-register then holds an idle word, because the staging edge just before the
-first word-register edge stages from a gearbox and a delay history that the
-tx reset has cleared. A single-cycle ``word_sync`` never clears
-``forward_enable``. The loads at the end of a hold also meet the flush rule
-below, which discards nothing because the tx reset has already emptied the
-datapath.
+register then holds an idle word (124 codes of 0x80), because the staging
+edge just before the first word-register edge stages zero codes from a
+gearbox and a delay history that the tx reset has cleared. A single-cycle
+``word_sync`` never clears ``forward_enable``. The loads at the end of a
+hold also meet the flush rule below, which discards nothing because the tx
+reset has already emptied the datapath.
 
 Resync and flush
 ----------------
@@ -1401,8 +1411,286 @@ on each level, and the flow through global placement of the partition. A full
 rebuild from a clean checkout to GDS, with the sign-off command and the own
 scripts, runs outside CI. The design is signed off when one such run gives
 SIGNOFF PASS at both levels and the own scripts pass. Until then each miss
-stands in ``signoff/pending`` with its figure.
+stands in ``signoff/pending`` with its figure. Release 1.2 has sign-off
+configurations of its own (Engineering change 1.2).
 
 Figures in this document name the run that made them: run r01 for the
 partition synthesis and the first synthesis for the outlines and the top
 cell count. Every other figure is planned.
+
+Engineering change 1.2
+======================
+
+Release 1.2 changes two things that are seen at the ports: the DAC codes
+become offset binary, and the ID register reads a new revision. Both are
+made as an engineering change (ECO) on the routed layouts of release 1.1,
+which run r17 built and signed off, and everything else at both levels
+stays as that layout has it. Scaling, rounding, clipping, word order, offsets,
+latency and throughput do not change.
+
+Changes in the logic
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - level
+     - where it is made
+     - cones that change
+   * - codes on ``dac<n>_data`` are y + 128, idle code 0x80
+     - partition, the same in all four copies
+     - ``word_register``, bit 7 of each code inverted between the staging
+       register and the word register
+     - the 124 word register bits that carry bit 7 of a code
+   * - ID reads 0x4453_0002 instead of 0x4453_0001
+     - top
+     - ``axi_regfile``, the ID constant at the read multiplexer
+     - bits 0 and 1 of the ``axi_rdata`` register
+
+The datapath stays two's complement up to the staging register
+(Overlap-add and scaling), so the scaler, the overlap tail, the gearbox and
+its idle fill, the delay history and the staging register are as in release
+1.1. The word register has no reset. The idle words that follow a reset
+(Hold and start) come from zero codes in the staging register, so they now
+reach the DAC as 124 codes of 0x80 where release 1.1 sent 124 codes of
+0x00. Of the ID value only bits 1 and 0 differ. No cone other than those in
+the table is expected to change.
+
+The hold exception from the word staging registers to the word register
+(two core cycles, Constraints) stays, and so does its proof, which concerns
+the word clock generator alone. The change puts at most one inverter more or
+fewer on each of the 124 paths. Setup keeps its single core cycle, and the
+DAC budget at the pins is unchanged.
+
+Sources and build
+-----------------
+
+``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the layout flow stay as
+in release 1.1, so that make still rebuilds the routed databases of release
+1.1 from committed files. The change is held as patches in ``eco/``, one
+for the RTL and one for the model and the benches. Make copies ``rtl/``,
+``tb/``, ``model/`` and ``tests/cases/`` to ``build/eco``, applies the
+patches there and regenerates the test cases of the copy from the patched
+model. The synthesis, benches and sign-off of release 1.2 read the copy,
+whose benches and cases expect offset binary codes and the new ID.
+
+Procedure
+---------
+
+The ECO of each level is a stage of its own, run by make. The partition
+goes first, because the top reads its new views. The stage starts from the
+level's routed database of release 1.1 and ends in a routed database, GDS,
+extracted parasitics and views. Its steps are:
+
+#. Make rebuilds the routed database of release 1.1 from the committed flow,
+   and the stage checks that it equals the layout of run r17 before anything
+   is changed.
+#. The patched RTL is synthesised with the script and settings of release
+   1.1.
+#. The synthesised netlists of release 1.1 and of the patched RTL are
+   compared cone by cone. A cone is the fan-in of a register input, a macro
+   input or an output port, traced back to registers, ports and constants,
+   and two cones are compared by structure. The list of cones that differ
+   is a report of the stage.
+#. Only the cones that differ are copied into the routed database. A copied
+   cone reuses the existing nets whose logic is unchanged, and gates left
+   without loads are removed. The spare cells are added in the same step
+   (Spare cells).
+#. Unchanged cells are locked during legalisation, so only new and resized
+   cells move.
+#. Only nets whose pins changed are rerouted. Their old wires are removed,
+   and they are routed again by incremental global routing and detailed
+   routing.
+#. Fill cells are put back where cells were added, and the stage writes the
+   GDS, the extracted parasitics and the views.
+
+.. figure: changed cones, cells added, removed, resized and moved, and nets rerouted at each level, from the ECO run
+
+Sign-off of release 1.2
+-----------------------
+
+Each level has a sign-off configuration for release 1.2 beside its release
+1.1 configuration, which stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - name
+     - start of the [frozen] table
+   * - partition
+     - ``signoff/dac_channel_eco.toml``
+     - ``dac_channel-eco``
+     - the routed partition of release 1.1
+   * - top
+     - ``signoff/dac_serializer_eco.toml``
+     - ``dac_serializer-eco``
+     - the routed top of release 1.1
+
+Each configuration includes its level's limits unchanged, so release 1.2 is
+held to the same limits as release 1.1. The [frozen] table starts from the
+routed layout of release 1.1 as make rebuilds it and keeps the ports, pin
+shapes, pin order, outline, placement and clock tree. An ``except`` entry,
+with its written reason, names only what the ECO must change, which is the
+removed cells of replaced cones and the fill cells. Equivalence compares the
+final netlist with the resynthesised netlist of the patched RTL, and the RTL
+checks and benches run on the patched copy. The top's configuration reads
+the partition's new views and GDS.
+
+The views and GDS of both levels change with their layouts, while the
+[frozen] table holds the ports, pins and pin orders. The integration notes
+say which views change.
+
+Spare cells
+-----------
+
+Release 1.2 changes the base layers in any case, so the same ECO places
+spare cells, with which a later change can be made in the metal layers
+alone. They stand in clusters of 15 cells. Every spare cell is an LVT cell
+of the kit (suffix ``_ASAP7_75t_L``), and the areas below come from the
+cell sizes in the kit's LEF, all 0.27 um high.
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+     - area (um2)
+     - use
+   * - INVx2
+     - 2
+     - 0.216
+     - 0.12
+     - polarity, and the inverted select of the multiplexer
+   * - BUFx2
+     - 2
+     - 0.270
+     - 0.15
+     - drive of a longer wire
+   * - NAND2x1
+     - 2
+     - 0.324
+     - 0.17
+     - gate on a status or control path
+   * - NOR2x1
+     - 2
+     - 0.324
+     - 0.17
+     - gate on a status or control path
+   * - AOI21x1
+     - 1
+     - 0.432
+     - 0.12
+     - two-level gate in one cell
+   * - AOI22x1
+     - 1
+     - 0.540
+     - 0.15
+     - two-level gate in one cell
+   * - OAI21x1
+     - 1
+     - 0.432
+     - 0.12
+     - two-level gate in one cell
+   * - OAI22x1
+     - 1
+     - 0.540
+     - 0.15
+     - two-level gate in one cell
+   * - AO22x1
+     - 1
+     - 0.486
+     - 0.13
+     - 2:1 multiplexer
+   * - SDFHx1
+     - 1
+     - 1.350
+     - 0.36
+     - register bit
+   * - TIELOx1
+     - 1
+     - 0.162
+     - 0.04
+     - ties every spare input low
+   * - cluster
+     - 15
+     - 6.210
+     - 1.68
+     -
+
+The kit has no MUX2 cell, so the AO22x1 serves as a 2:1 multiplexer, with
+one of the two INVx2 driving the inverted select into one of its AND pairs.
+The TIELOx1 ties every spare input low, the clock, scan enable and scan
+input of the SDFHx1 included, so no spare cell switches and the spare flop
+joins no clock tree and no scan chain. Outputs are left open.
+
+The set covers one register bit with a load enable (the SDFHx1, the AO22x1
+as its hold multiplexer and an INVx2 on the select) and, twice over, a gate
+on a status or control path with a buffer to drive it. The AOI and OAI cells
+give a two-level condition in one cell, where NAND2x1 and NOR2x1 would need
+two.
+
+Clusters are placed by the floorplan's regions, where a later change is most
+likely to touch the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - place
+   * - top
+     - ``regfile``
+     - west strip, beside ``axi_regfile``
+   * - top
+     - ``input``
+     - west strip, beside the shaper input registers of ``input_port``
+   * - top
+     - ``read``
+     - read channel, on the read side of the corner-turn
+   * - top
+     - ``channel0`` to ``channel3``
+     - read channel, at the west edge of each partition, beside its read
+       registers
+   * - partition
+     - ``gearbox``
+     - beside the gearbox buffers
+   * - partition
+     - ``scaler``
+     - beside the scale, round and clip register
+   * - partition
+     - ``word``
+     - beside the word register at the east edge
+
+Spare cells are marked dont_touch, so that no repair step resizes, removes
+or uses them. They are named ``spare_<region>_<cell>_<n>``, with the region
+from the table, the cell's name in the kit without its suffix, and n
+counting the cells of that kind in the cluster from 0
+(``spare_regfile_NAND2x1_1``). The tie cell is ``spare_<region>_tie``, and
+its net ``spare_<region>_tie_net`` is marked dont_touch as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - area (um2)
+   * - partition, each copy
+     - 3
+     - 45
+     - 5.03
+   * - top
+     - 7
+     - 105
+     - 11.74
+   * - both levels, four partition copies and the top
+     - 19
+     - 285
+     - 31.86
+
+In the partition the spare cells take about 0.05% of the planned core of
+9,390 um2 (Floorplan).
