@@ -225,11 +225,29 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
 
-# both levels built, signed off and put through the own checks; every step runs, and the target
-# fails unless each sign-off ends in SIGNOFF PASS and every own check passes
+# release 1.2: both levels of release 1.1 built by the flow, changed by the engineering change,
+# signed off by the change's own configurations and put through the own checks; every step
+# runs, and the target fails unless each sign-off ends in SIGNOFF PASS and every own check passes
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-base
 signoff:
+	$(MAKE) LEVEL=$(PARTITION) finish views
+	$(MAKE) LEVEL=$(TOP) finish
+	$(MAKE) LEVEL=$(PARTITION) eco
+	$(MAKE) LEVEL=$(TOP) eco
+	$(MAKE) eco-handoff
+	@failed=0; \
+	for level in $(PARTITION) $(TOP); do \
+	  signoff run signoff/$${level}_eco.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$${level}_eco.log 2>&1; \
+	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$${level}_eco.log | tail -1); \
+	  echo "$${level}-eco: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	$(MAKE) --no-print-directory eco-checks || failed=1; \
+	test $$failed = 0
+
+# release 1.1 alone, as its own configurations sign it off
+signoff-base:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	$(MAKE) LEVEL=$(TOP) finish handoff
 	@failed=0; \
@@ -260,7 +278,7 @@ proofs:
 	sh tests/proofs/prove.sh $(abspath $(BUILD_ROOT))/proofs
 
 # continuous integration and the project's own checks
-include mk/ci.mk mk/checks.mk mk/handoff.mk
+include mk/ci.mk mk/checks.mk mk/handoff.mk mk/eco.mk
 
 # a script of one's own in the level's environment, for reading a database: make query QUERY=file.tcl
 .PHONY: query
