@@ -6,6 +6,7 @@ puts $dump "partition_netlist $::env(FLAT_PARTITION_NETLIST)"
 puts $dump "parasitics $flat_parasitics"
 puts $dump "clocks $::env(FLAT_CLOCKS)"
 puts $dump "unclocked_registers [unclocked_registers]"
+puts $dump "tied_clock_registers $::tied_clock_registers"
 
 proc first_rise {clock} {
   return [sta::time_sta_ui [lindex [$clock waveform] 0]]
@@ -33,6 +34,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set clocks [get_property $pin clocks]
+  if {![llength $clocks] && [tied_clock $pin]} {
+    continue
+  }
   if {[llength $clocks] != 1} {
     puts $dump "sink_clocks [get_full_name $pin] [llength $clocks]"
     continue

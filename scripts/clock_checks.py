@@ -35,7 +35,7 @@ def read_dump(path, instances):
         elif kind == "input":
             header.setdefault("inputs", []).append(" ".join(fields[1:]))
         elif kind in ("top_netlist", "partition_netlist", "parasitics", "clocks", "unclocked_registers",
-                      "dividers_left_out", "sinks", "complete"):
+                      "tied_clock_registers", "dividers_left_out", "sinks", "complete"):
             header[kind] = " ".join(fields[1:])
         else:
             raise CheckError(f"{path}: unparsed line: {' '.join(fields)[:120]}")
@@ -44,6 +44,8 @@ def read_dump(path, instances):
     if not sinks:
         raise CheckError(f"{path}: no flops")
     source = "; ".join(header.get("inputs", [])) + f"; clocks {header.get('clocks')}, {header.get('dividers_left_out')} dividers left out"
+    if header.get("tied_clock_registers", "0") != "0":
+        source += f", {header['tied_clock_registers']} spare flops with a tied clock left out"
     if header.get("clocks") != "propagated":
         faults.append(f"clocks are {header.get('clocks')}, not propagated through a built tree")
     return source, sinks, pairs, ports, faults

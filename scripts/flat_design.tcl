@@ -101,11 +101,26 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# every register clock pin must see a clock, or the flat run times less than the design
+# every register clock pin must see a clock, or the flat run times less than the design; a
+# spare flop, whose clock pin a tie cell holds, is counted apart
+proc tied_clock {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc unclocked_registers {} {
   set count 0
+  set ::tied_clock_registers 0
   foreach pin [all_registers -clock_pins] {
     if {![llength [get_property $pin clocks]]} {
+      if {[tied_clock $pin]} {
+        incr ::tied_clock_registers
+        continue
+      }
       incr count
       if {$count <= 5} {
         puts "unclocked register pin [get_full_name $pin]"

@@ -6,6 +6,7 @@ puts $summary "partition_netlist $::env(FLAT_PARTITION_NETLIST)"
 puts $summary "parasitics $flat_parasitics"
 puts $summary "clocks $::env(FLAT_CLOCKS)"
 puts $summary "unclocked_registers [unclocked_registers]"
+puts $summary "tied_clock_registers $::tied_clock_registers"
 puts $summary "constraints $flat_sdc"
 foreach clock [lsort [array names flat_references]] {
   puts $summary "reference_$clock $flat_references($clock)"
