@@ -4,8 +4,9 @@ CI_CORES := 4
 CI_JOBS ?= 3
 PYTHON ?= python3
 
-CI_PARTS := ci-signoff-top ci-signoff-partition ci-flow ci-equivalence ci-early-partition ci-floorplan-partition \
-            ci-flow-top ci-early-top ci-floorplan-top check-floorplan-selftest
+CI_PARTS := ci-flow ci-signoff-top ci-signoff-partition ci-eco-source ci-signoff-eco-partition ci-signoff-eco-top \
+            ci-equivalence ci-early-partition ci-floorplan-partition ci-flow-top ci-early-top ci-floorplan-top \
+            check-floorplan-selftest
 
 .PHONY: ci check-floorplan
 
@@ -40,6 +41,9 @@ endef
 
 $(eval $(call ci_part,ci-signoff-partition,))
 $(eval $(call ci_part,ci-signoff-top,))
+$(eval $(call ci_part,ci-eco-source,))
+$(eval $(call ci_part,ci-signoff-eco-partition,ci-eco-source))
+$(eval $(call ci_part,ci-signoff-eco-top,ci-eco-source))
 $(eval $(call ci_part,ci-flow,))
 $(eval $(call ci_part,ci-equivalence,ci-flow))
 $(eval $(call ci_part,ci-early-partition,ci-flow))
@@ -55,6 +59,16 @@ ci-signoff-partition-steps:
 
 ci-signoff-top-steps:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
+
+# release 1.2: the patched copy of the sources, and its benches, coverage and mutants at both levels
+ci-eco-source-steps:
+	$(MAKE) eco-source
+
+ci-signoff-eco-partition-steps:
+	signoff run signoff/$(PARTITION)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_eco_bench -j $(CI_CORES)
+
+ci-signoff-eco-top-steps:
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_eco_bench -j $(CI_CORES)
 
 # the partition from an empty build through global placement and the scan stitch
 ci-flow-steps:
