@@ -383,9 +383,15 @@ address reaches the register of the word that contains it (0x05 is CONTROL).
    * - 0x00
      - ID
      - RO
-     - 31:0
+     - 31:16
      - identifier
-     - 0x4453_0002
+     - 0x4453
+   * -
+     -
+     -
+     - 15:0
+     - revision
+     - 0x0002
    * - 0x04
      - CONTROL
      - WO
@@ -423,8 +429,9 @@ address reaches the register of the word that contains it (0x05 is CONTROL).
      - OFFSET0, OFFSET1, OFFSET2, OFFSET3
      - 0
 
-The low half of ID is the revision of the design, 1 for release 1.1 and 2 for
-release 1.2.
+Software identifies the block by bits 31:16 of ID alone. The revision in bits
+15:0 is 1 for release 1.1, whose DAC codes are two's complement, and 2 for
+release 1.2, whose DAC codes are offset binary (Sample formats).
 
 Bits not listed read as 0 and ignore writes. Unmapped addresses read 0 and
 ignore writes, and every response is OKAY. For CHANNEL registers, byte strobe

@@ -271,10 +271,12 @@ An offset change at a block boundary moves the stream by the difference. The
 last o_old samples of the previous undelayed word were due in the next word,
 but that word carries its last o_new samples:
 
-* If o_new is smaller, o_old - o_new samples at the end of the previous word
-  are dropped.
-* If o_new is larger, o_new - o_old samples at the end of the previous word
-  are sent twice.
+* If o_new is smaller, samples 31-o_old to 30-o_new of the previous word are
+  dropped, and its last o_new samples are sent (o_old 3 and o_new 1 drop
+  samples 28 and 29 and send sample 30).
+* If o_new is larger, samples 31-o_new to 30-o_old of the previous word are
+  sent twice, the second time ahead of its last o_old samples (o_old 1 and
+  o_new 3 send samples 28 and 29 twice, then sample 30).
 * If at least one idle word lies between the blocks, the previous undelayed
   word is idle, so only the number of zero codes between the blocks changes
   (idle codes of 0x80 at the DAC) and no sample of either block is dropped
@@ -1458,10 +1460,12 @@ reach the DAC as 124 codes of 0x80 where release 1.1 sent 124 codes of
 the table is expected to change.
 
 The hold exception from the word staging registers to the word register
-(two core cycles, Constraints) stays, and so does its proof, which concerns
-the word clock generator alone. The change puts at most one inverter more or
-fewer on each of the 124 paths. Setup keeps its single core cycle, and the
-DAC budget at the pins is unchanged.
+(two core cycles, Constraints) stays, and so does its proof. The staging
+register has no reset and loads only with ``word_stage``, so it changes at
+no other edge, a reset included. The change takes the inverter off each of
+the 124 paths, which shortens them in shift mode, where the exception does
+not apply (Procedure). Setup keeps its single core cycle, and the DAC budget
+at the pins is unchanged.
 
 Sources and build
 -----------------
@@ -1478,34 +1482,57 @@ whose benches and cases expect offset binary codes and the new ID.
 Procedure
 ---------
 
-The ECO of each level is a stage of its own, run by make. The partition
-goes first, because the top reads its new views. The stage starts from the
-level's routed database of release 1.1 and ends in a routed database, GDS,
-extracted parasitics and views. Its steps are:
+The ECO of each level is a chain of make stages. The partition goes first,
+because the top reads its new views. The chain starts from the level's
+routed database of release 1.1 and ends in a routed database, GDS,
+extracted parasitics and views, in ``build/LEVEL/eco``, beside the release
+1.1 build, which stays as it is:
 
-#. Make rebuilds the routed database of release 1.1 from the committed flow,
-   and the stage checks that it equals the layout of run r17 before anything
-   is changed.
-#. The patched RTL is synthesised with the script and settings of release
-   1.1.
+#. Make rebuilds the routed database of release 1.1 with the unchanged
+   flow. Its final DEF must have the SHA-256 of run r17's, and its route
+   report the same figures, both kept in ``eco/release_1.1.txt``.
+#. The patched RTL is synthesised with the script and inputs of release
+   1.1; at the top, that includes the partition views of release 1.1.
 #. The synthesised netlists of release 1.1 and of the patched RTL are
-   compared cone by cone. A cone is the fan-in of a register input, a macro
-   input or an output port, traced back to registers, ports and constants,
-   and two cones are compared by structure. The list of cones that differ
-   is a report of the stage.
-#. Only the cones that differ are copied into the routed database. A copied
-   cone reuses the existing nets whose logic is unchanged, and gates left
-   without loads are removed. The spare cells are added in the same step
-   (Spare cells).
-#. Unchanged cells are locked during legalisation, so only new and resized
-   cells move.
-#. Only nets whose pins changed are rerouted. Their old wires are removed,
-   and they are routed again by incremental global routing and detailed
-   routing.
-#. Fill cells are put back where cells were added, and the stage writes the
-   GDS, the extracted parasitics and the views.
+   compared. An endpoint is an input pin of a register or macro, or an
+   output port, and its cone is traced back to register and macro outputs,
+   input ports and tie cells. Both netlists are simulated on the same 4,096
+   random values of those leaves, with each register's QN the complement of
+   one drawn state, and an endpoint whose values differ has a changed cone.
+   Synthesis of the patched RTL changes the structure of many cones that
+   keep their function, so cones are not compared by structure. The changed
+   endpoints must be exactly those in ``eco/expected.txt``: the 124
+   word register sign bits, and read data bits 0 and 1 at the top.
+#. Each changed cone is built from the new netlist down to the first net
+   whose values a gate of the routed layout already gives, so the patch
+   reads the layout's own registers, ports and gates. The old input net of
+   each changed pin is released, and every cell that drives nothing
+   afterwards is removed, back through the old cone, whatever its origin
+   (synthesis, repair or hold cells), with registers, macros, the clock
+   tree and dont_touch cells kept. Equal values on random patterns are no
+   proof, so the sign-off's equivalence check proves the final netlist
+   against the resynthesised netlist, and its RTL check against the
+   patched RTL.
+#. Fill and decap cells are removed, the spare cells are added (Spare
+   cells), and the new cells are put on free sites next to what they
+   connect to. Every cell of the start is locked while they are legalised,
+   and the stage fails if one has moved.
+#. The nets whose pins changed lose their wires and are routed again by
+   incremental global routing and detailed routing.
+#. Hold in shift mode is repaired on the extracted wires, with the scan
+   enable left free, because sign-off times a scan flop's data pin in shift
+   mode (Scan) and the patch takes an inverter off the 124 staging-to-word
+   paths. Ends under a 5 ps margin at the partition and 3 ps at the top get
+   hold cells, which are legalised with every other cell locked.
+#. Fill and decap cells go back over the whole core, the design is routed
+   once more, and the stage writes the final DEF, netlist, reports, GDS,
+   extracted parasitics and views.
 
-.. figure: changed cones, cells added, removed, resized and moved, and nets rerouted at each level, from the ECO run
+Each step's figures are in the stage's reports: ``patch.txt`` (changed
+endpoints and their sources), ``eco_changes.txt`` (cells added and removed
+by name, spare clusters, hold cells), ``eco_start.report.txt`` and
+``eco.report.txt`` (the flow's timing, cells and utilization before and
+after, read in one way). The run records give them for each build.
 
 Sign-off of release 1.2
 -----------------------
@@ -1533,15 +1560,22 @@ Each configuration includes its level's limits unchanged, so release 1.2 is
 held to the same limits as release 1.1. The [frozen] table starts from the
 routed layout of release 1.1 as make rebuilds it and keeps the ports, pin
 shapes, pin order, outline, placement and clock tree. An ``except`` entry,
-with its written reason, names only what the ECO must change, which is the
-removed cells of replaced cones and the fill cells. Equivalence compares the
+with its written reason, names only what the ECO must change: the spare
+flops, which the clock tree check counts as added, and at the top each cell
+of the replaced read data cones by name. Fill and decap cells are not
+counted by the placement check. Equivalence compares the
 final netlist with the resynthesised netlist of the patched RTL, and the RTL
 checks and benches run on the patched copy. The top's configuration reads
 the partition's new views and GDS.
 
-The views and GDS of both levels change with their layouts, while the
-[frozen] table holds the ports, pins and pin orders. The integration notes
-say which views change.
+Release 1.2 is one hand-off of both levels: revision 2 in ID means offset
+binary codes at the DAC ports, and revision 1 two's complement. The top of
+release 1.2 is built and signed off with the partition views and GDS of
+release 1.2, which are kept apart from those of release 1.1
+(``build/dac_channel/eco/views``). The views and GDS of both levels change
+with their layouts, while the [frozen] table holds the ports, pins and pin
+orders. The integration notes say which views change and which are
+byte-equal to release 1.1.
 
 Spare cells
 -----------
@@ -1627,11 +1661,15 @@ The TIELOx1 ties every spare input low, the clock, scan enable and scan
 input of the SDFHx1 included, so no spare cell switches and the spare flop
 joins no clock tree and no scan chain. Outputs are left open.
 
-The set covers one register bit with a load enable (the SDFHx1, the AO22x1
-as its hold multiplexer and an INVx2 on the select) and, twice over, a gate
-on a status or control path with a buffer to drive it. The AOI and OAI cells
-give a two-level condition in one cell, where NAND2x1 and NOR2x1 would need
-two.
+The set covers one register bit with a load enable and, twice over, a gate
+on a status or control path with a buffer to drive it. The kit's scan flop
+has only a QN output, so the register bit takes both inverters: one turns
+QN into the bit's value, which the AO22x1 feeds back while the enable is
+low (D = en·d + ~en·q), and the other makes ~en. A reset value takes a
+NAND2x1 or NOR2x1 on d. Using the flop means joining it to a clock leaf of
+its domain, within the skew targets, and either stitching it into a chain
+or leaving it out of scan. The AOI and OAI cells give a two-level condition
+in one cell, where NAND2x1 and NOR2x1 would need two.
 
 Clusters are placed by the floorplan's regions, where a later change is most
 likely to touch the logic:
