@@ -1530,9 +1530,10 @@ extracted parasitics and views, in ``build/LEVEL/eco``, beside the release
 
 Each step's figures are in the stage's reports: ``patch.txt`` (changed
 endpoints and their sources), ``eco_changes.txt`` (cells added and removed
-by name, spare clusters, hold cells), ``eco_start.report.txt`` and
-``eco.report.txt`` (the flow's timing, cells and utilization before and
-after, read in one way). The run records give them for each build.
+by name, spare clusters), ``eco_hold_changes.txt`` (hold cells),
+``eco_start.report.txt`` and ``eco.report.txt`` (the flow's timing, cells
+and utilization before and after, read in one way). The run records give
+them for each build.
 
 Sign-off of release 1.2
 -----------------------

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/pins.tcl
 source flow/clocks.tcl
 source flow/spares.tcl
+source flow/eco_grid.tcl
 set ::clock_tree_built 1
 
 # the routed release layout
@@ -65,7 +66,15 @@ proc layout_net {source} {
   lassign $source kind name pin
   switch $kind {
     port {
-      return [[$::block findBTerm $name] getNet]
+      # behind the port's buffer, since no logic may meet a port without one
+      set net [[$::block findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+          return [output_net [$iterm getInst] Y]
+        }
+      }
+      return $net
     }
     cell - gate {
       if {![dict exists $::instances $name]} {
@@ -300,6 +309,12 @@ foreach inst $new_insts {
     }
   }
 }
+# the partition's west rails fed from both ends: since release 1.1's clock leaves stand on their
+# far ends, the static drop there read 3.48 mV against the partition's 3.5 mV
+if {$level == "dac_channel"} {
+  reinforce_west_rails
+}
+
 set channel [open $build/eco_changes.txt w]
 puts $channel "endpoints patched [llength $patch_endpoints]"
 puts $channel "cells added [expr {[dict size $new_cells]}]"

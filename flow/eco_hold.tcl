@@ -54,7 +54,7 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-set channel [open $build/eco_changes.txt a]
+set channel [open $build/eco_hold_changes.txt w]
 puts $channel "shift hold cells added [llength $added]"
 foreach line $added {
   puts $channel "added $line"

@@ -106,7 +106,7 @@ $(ECO_BUILD)/$(2).odb: $(ECO_BUILD)/$(2).sum
 	$(if $(filter 11_eco,$(2)),scripts/eco_expected.sh $(LEVEL) "spare cells added" $$(ECO_EXPECTED) $(ECO_BUILD)/eco_changes.txt)
 endef
 
-$(eval $(call eco_stage,eco,11_eco,$(ECO_BUILD)/patch.tcl $(BUILD)/10_finish.odb flow/spares.tcl))
+$(eval $(call eco_stage,eco,11_eco,$(ECO_BUILD)/patch.tcl $(BUILD)/10_finish.odb flow/spares.tcl flow/eco_grid.tcl))
 $(eval $(call eco_stage,eco_hold,12_eco_hold,$(ECO_BUILD)/11_eco.odb))
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/12_eco_hold.odb flow/eco_finish.tcl
