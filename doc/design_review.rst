@@ -386,3 +386,167 @@ The word clock generator has no reset, and only ``word_sync`` sets its
 phase, so the proof's free start state covers every reset. In shift mode,
 ``scan_en`` is held at 1, but the kit's scan flop times its D input in
 either state, so the staging path is timed there too.
+
+Engineering change 1.2 review
+=============================
+
+The change of release 1.2 (Engineering change 1.2 in the specification, and
+Sample formats and Registers in the interface specification) was reviewed
+from the requirements, the changed sections and the ECO plan alone, before
+the ECO stages were run. Each row is a case that broke the text or the plan
+as it then stood. Runs r19 (the stages' trial builds) and r20 (``make
+signoff`` of release 1.2 from a clean checkout) cover the responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - response
+     - covered by
+   * - E1
+     - The plan added the spare cells and removed gates without loads in
+       the same step, so the sweep would have taken 14 of every 15 spares,
+       whose outputs are open.
+     - serious
+     - The sweep starts only from the released input nets of the changed
+       pins and runs before the spares are added. The spare count is held
+       against ``eco/expected.txt`` by name.
+     - stage check, 45 and 105 spare cells (r19, r20)
+   * - E2
+     - The old cone was named from the synthesised netlist, but the routed
+       layout holds repair and hold cells that neither netlist has, so
+       buffers of the old cone could stay or drive the new net twice.
+     - serious
+     - The sweep follows the layout's own cells back from each released
+       net and removes every cell left without loads. At the top it took
+       seven gates and five repair inverters. Timing is repaired where it
+       misses (E3).
+     - ``eco_changes.txt``, frozen placement check with the removed cells
+       named (r20)
+   * - E3
+     - Resized or moved start cells would fail the placement check, and a
+       broad ``except`` would hide an unintended move.
+     - medium
+     - No start cell is resized, and the stage fails if one moves. The
+       ``except`` entry names each removed cell and the spare flops.
+     - frozen figures cells_resized 0, cells_moved 0 (r20)
+   * - E4
+     - The release 1.2 configurations carried no target of their own, so a
+       stage that replaced hundreds of cones or lost the spares would pass.
+     - medium
+     - ``eco/expected.txt`` lists the changed cones (124 word register sign
+       bits, read data bits 0 and 1) and the spare counts, and the stage
+       fails on any other set. A copy one cone and one spare short fails.
+     - ``make eco-expected-selftest`` (r19), stage checks (r20)
+   * - E5
+     - With fill in every free site and the start cells locked, new cells
+       had no legal site, and the sites of removed cells stayed empty.
+     - medium
+     - Fill and decap cells are removed at the start and placed again over
+       the whole core at the end.
+     - ``check_placement`` in the stage, sign-off placement (r20)
+   * - E6
+     - A new cell on a former fill site can sit under wires of unchanged
+       nets.
+     - medium
+     - The detailed router may move other nets' wires to reach the new
+       pins; nets_rerouted counts them.
+     - router violations 0, nets_rerouted (r20)
+   * - E7
+     - Routed databases are not committed, so a check that the start
+       equals run r17 had nothing to compare with.
+     - medium
+     - ``eco/release_1.1.txt`` keeps the SHA-256 of r17's final DEF and its
+       route report for each level, written from r17's build.
+     - ``make eco-start``, equal at both levels (r19, r20)
+   * - E8
+     - Equivalence with the resynthesised netlist does not prove the RTL,
+       and the spare flops were not addressed.
+     - medium
+     - The sign-off's RTL check compares the final netlist with the patched
+       RTL as well. The spare flops load nothing and pass both checks.
+     - sign-off equiv and rtl (r20)
+   * - E9
+     - Model and RTL patches that both inverted bit 0 instead of bit 7
+       would pass every bench.
+     - medium
+     - The model's tests type in the interface specification's seven
+       examples and the idle code, and the benches check idle words
+       against 0x80 codes and ID against 0x4453_0002, typed in.
+     - model tests; benches fail on the release 1.1 RTL (r19)
+   * - E10
+     - The skew delay text said samples at the end of the previous word are
+       dropped or repeated. With o_old 3 and o_new 1, samples 28 and 29 are
+       dropped and 30 is sent.
+     - medium
+     - The text names the samples (Skew delay at word formation). The
+       model and both benches already behaved so.
+     - top bench ``settings`` run against the model
+   * - E11
+     - The spare register bit assumed a flop with a Q output. The kit's
+       scan flop has only QN.
+     - minor
+     - The recipe uses both inverters: QN to q for the feedback and the
+       output, and ~en for the multiplexer. Clocking the spare flop means
+       joining a clock leaf.
+     - specification (Spare cells)
+   * - E12
+     - Nothing tied the two changes together, so a 1.1 top with 1.2
+       partitions would report revision 1 with offset binary codes.
+     - medium
+     - Release 1.2 is one hand-off of both levels. The top of release 1.2
+       is built and signed off with the partition's 1.2 views, kept apart
+       from the release 1.1 views.
+     - ``[[macro]]`` of ``dac_serializer_eco.toml``, integration notes
+   * - E13
+     - ID was one 32-bit field, so software comparing the word would reject
+       release 1.2.
+     - minor
+     - ID splits into identifier (31:16, 0x4453) and revision (15:0, 2),
+       and software identifies the block by bits 31:16.
+     - top bench ``axi`` run reads 0x4453_0002
+   * - E14
+     - Cone leaves named no macro outputs, and it was not said which
+       register pins are endpoints.
+     - minor
+     - Macro outputs are leaves, and every input pin of a register or macro
+       is an endpoint.
+     - ``patch.txt``: 14,619 and 19,478 endpoints compared
+   * - E15
+     - A reset could change the staging register at any edge, which the
+       hold exception does not cover.
+     - none
+     - The staging register has no reset and loads only with
+       ``word_stage``, so it changes at no other edge. The text now says
+       so.
+     - ``make proofs`` (staging hold, any start state)
+   * - E16
+     - The integration notes' list for release 1.2 lacked the code format,
+       the ID, the spare cells and what stays byte-equal.
+     - minor
+     - The integration notes give them, with the idle and hold behaviour
+       at the DAC ports.
+     - integration notes (Release 1.2)
+   * - E17
+     - CI did not run the checks of the release 1.2 configurations.
+     - minor
+     - CI builds the patched copy and runs lock, design, bench, coverage
+       and mutants of both ECO configurations.
+     - ``bash .ci/run``
+   * - E18
+     - ``DELAY_DEPTH`` 6 was said to be nearest 25,000 cells, where 4 or 5
+       should give fewer.
+     - none
+     - Run r01 measured every depth: 6 gave the fewest cells (29,979;
+       depth 4 gave 30,247 and depth 5 gave 30,549).
+     - r01
+   * - E19
+     - The top's start needs the release 1.1 partition views and its ECO
+       the new ones, and no separate places were named.
+     - minor
+     - The ECO's views live in ``build/dac_channel/eco/views``; the
+       partition's LEF of release 1.2 is byte-equal to release 1.1's.
+     - ``cmp`` of the LEFs (r20)
