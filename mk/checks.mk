@@ -99,6 +99,9 @@ check-clock-skew-selftest:
 	@grep -F -q "crossing pair u_config_shadow.offset/CLK to u_channel0/u_word_register.word/CLK" $(CHECKS_ROOT)/$@/report.txt \
 	  && grep -F -q "no crossing flop pair from clk_tx to clk_cfg" $(CHECKS_ROOT)/$@/report.txt \
 	  || { echo "the crossing faults of the case are missing"; exit 1; }
+	@grep -F -q "1 register clock pins see no clock" $(CHECKS_ROOT)/$@/report.txt \
+	  && grep -F -q "2 spare flops with a tied clock left out" $(CHECKS_ROOT)/$@/report.txt \
+	  || { echo "the case's unclocked register or its tied spare flops are not reported"; exit 1; }
 
 check-insertion-delay-selftest:
 	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "clk_dac flops insertion delay 720.0 ps above 714 ps" \
