@@ -134,7 +134,9 @@ check-partition-area-selftest:
 	  || { echo "the channel fault of the case is missing"; exit 1; }
 
 # divider phases: the top testbench's divider run, four-state in the simulator and two-state in Verilator
-DIVIDER_FILES = $(RTL_FILES) $(KIT_MODELS) tb/dac_serializer_tb.sv
+SIM_RTL_FILES ?= $(RTL_FILES)
+TOP_BENCH ?= tb/dac_serializer_tb.sv
+DIVIDER_FILES = $(SIM_RTL_FILES) $(KIT_MODELS) $(TOP_BENCH)
 DIVIDER_VERILATOR := $(CHECKS_ROOT)/verilator/Vdac_serializer_tb
 BENCH_ARGUMENTS := --pass-text "BENCH PASS" --fail-text "BENCH FAIL" --timeout 600
 
@@ -200,7 +202,7 @@ check-scan-shift-selftest: $(CELL_MODELS)
 	  --chains $(CHECK_CASES)/scan_shift/scan_chains.txt --clock clk_tx $(SCAN_ARGUMENTS) --out $(CHECKS_ROOT)/$@
 
 # four-state reset check on the RTL with the SRAM model
-RESET_FILES = $(RTL_FILES) $(KIT_MODELS) scripts/reset_x_tb.sv
+RESET_FILES = $(SIM_RTL_FILES) $(KIT_MODELS) scripts/reset_x_tb.sv
 RESET_ARGUMENTS := --pass-text "RESET CHECK PASS" --fail-text "RESET CHECK FAIL" --timeout 300
 
 check-reset-x:

@@ -134,9 +134,10 @@ eco-handoff:
 	  MACRO_GDS=$(BUILD_ROOT)/$(PARTITION)/eco/final.gds -o $(BUILD_ROOT)/$(TOP)/eco/10_finish.odb \
 	  -o $(ECO_PARTITION_VIEWS)/$(PARTITION).lef handoff
 
-# the project's own checks on the changed layouts
-eco-checks:
-	$(MAKE) --no-print-directory $(ECO_LEVELS) CHECKS_ROOT=$(BUILD_ROOT)/eco/checks checks
+# the project's own checks on the changed layouts, the simulations on the patched RTL and bench
+eco-checks: eco-source
+	$(MAKE) --no-print-directory $(ECO_LEVELS) CHECKS_ROOT=$(BUILD_ROOT)/eco/checks SIM_RTL_FILES="$(ECO_RTL)" \
+	  TOP_BENCH=$(ECO_SOURCE)/tb/dac_serializer_tb.sv checks
 
 # the expectations above, against a copy that is one cone and one spare cell short
 .PHONY: eco-expected-selftest

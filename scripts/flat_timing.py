@@ -65,6 +65,9 @@ def run():
         if unannotated:
             faults.append(f"{mode} {corner}: {unannotated:.0f} loaded drivers without parasitics, see {out}/annotation.txt")
         figures.append(f"{excused:.0f} tie cells and unloaded drivers without parasitics")
+        tied = number(summary, "tied_clock_registers", path)
+        if tied:
+            figures.append(f"{tied:.0f} spare flops with a tied clock left out")
         lines.append(f"{mode} {corner} ({seconds:.0f} s): " + "; ".join(figures) + f"; paths in {out}")
     return finish("flat_timing", faults, lines)
 
