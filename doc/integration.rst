@@ -9,8 +9,308 @@ of the management bridge and the scan pins enter on the west edge. The four
 DAC buses, each with its forwarded word clock, leave on the east edge. No
 signal pin stands on the north or south edge. The ports and registers are
 specified in the interface specification, and the design in the
-specification. The figures below are those of the layouts of run r17, unless
+specification. These notes describe release 1.2. Its figures are those of the
+layouts of run r20, which builds release 1.2 from a clean checkout, unless
 another run is named.
+
+Release 1.2
+===========
+
+Release 1.2 changes two things that are seen at the ports. The codes on
+``dac<n>_data`` become offset binary, and the ID register reads revision 2.
+Both are made as an engineering change on the routed layouts of release 1.1
+(run r17), which keeps the ports, pins, pin orders, outline, placement and
+clock tree of both levels (specification, Engineering change 1.2). Scaling,
+rounding, clipping, word order, offsets, latency and throughput are those of
+release 1.1.
+
+Release 1.2 is one hand-off of both levels. Its top is built and timed with
+the partition views of release 1.2, its sign-off configuration reads them,
+and its GDS holds the partition layout of release 1.2. A top of one release
+must not be combined with the partition views or GDS of the other.
+
+Codes and ID
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1 (revision 1)
+     - release 1.2 (revision 2)
+   * - code of a sample y (-128 to 127) on ``dac<n>_data``
+     - two's complement, 0x80 to 0x7F
+     - offset binary y + 128, 0x00 to 0xFF
+   * - idle code
+     - 0x00
+     - 0x80
+   * - idle word
+     - 124 codes of 0x00
+     - 124 codes of 0x80
+   * - ID (address 0x00)
+     - 0x4453_0001
+     - 0x4453_0002
+
+The offset binary code is the two's complement code with bit 7 inverted, which
+is the format that the DAC retimer takes. Bits 31:16 of ID (0x4453) identify
+the block, and bits 15:0 hold the revision, which is 2 for the offset binary
+codes of release 1.2 and 1 for the two's complement codes of release 1.1
+(interface specification, Sample formats and Registers).
+
+What the DAC sees
+-----------------
+
+The word register has no reset. Its content, and with it ``dac<n>_data``, is
+unknown from power-up until the first word edge after the resets, which is
+the first edge where the phase becomes 0 after the hold ends. While both
+resets are asserted (the hold), the word clocks stop low, so the DAC takes no
+word and keeps the last word it took. What it took just before the clocks
+stopped is not specified.
+The first word that the DAC takes after the hold is an idle word of 124 codes
+of 0x80, at the first rising edge of ``dac<n>_clk``, three core cycles after
+the word register's first edge (interface specification, Resets). A tx reset
+alone keeps the word clocks running and sends idle words within two word
+clock periods.
+
+Spare cells
+-----------
+
+The change also places spare cells, with which a later change can be made in
+the metal layers alone. They stand in clusters of 15 LVT cells: two each of
+INVx2, BUFx2, NAND2x1 and NOR2x1, and one each of AOI21x1, AOI22x1, OAI21x1,
+OAI22x1, AO22x1 (a 2:1 multiplexer with an inverter on its select), SDFHx1
+and TIELOx1 (specification, Spare cells). The TIELOx1 ties every input of its
+cluster low, the clock, scan enable and scan input of the flop included, and
+every output is left open. The spare cells and each cluster's tie net are
+marked dont_touch. A spare cell is named ``spare_<region>_<cell>_<n>``
+(``spare_regfile_NAND2x1_1``), a cluster's tie cell ``spare_<region>_tie``
+and its net ``spare_<region>_tie_net``.
+
+.. list-table:: Spare clusters, run r20
+   :header-rows: 1
+
+   * - level
+     - region
+     - anchor x (um)
+     - anchor y (um)
+     - cells
+     - area (um2)
+   * - top
+     - ``regfile``, beside ``axi_regfile``
+     - 197.434
+     - 268.380
+     - 15
+     - 1.68
+   * - top
+     - ``input``, beside the shaper input registers
+     - 15.890
+     - 272.328
+     - 15
+     - 1.68
+   * - top
+     - ``read``, east of the SRAMs of set B
+     - 218.592
+     - 263.357
+     - 15
+     - 1.68
+   * - top
+     - ``channel0``, west of ``u_channel0``
+     - 284.256
+     - 69.120
+     - 15
+     - 1.68
+   * - top
+     - ``channel1``, west of ``u_channel1``
+     - 284.256
+     - 205.200
+     - 15
+     - 1.68
+   * - top
+     - ``channel2``, west of ``u_channel2``
+     - 284.256
+     - 341.280
+     - 15
+     - 1.68
+   * - top
+     - ``channel3``, west of ``u_channel3``
+     - 284.256
+     - 477.360
+     - 15
+     - 1.68
+   * - partition
+     - ``gearbox``, beside the gearbox buffers
+     - 48.331
+     - 62.888
+     - 15
+     - 1.68
+   * - partition
+     - ``scaler``, beside the scale, round and clip register
+     - 28.808
+     - 62.518
+     - 15
+     - 1.68
+   * - partition
+     - ``word``, beside the word register
+     - 71.771
+     - 62.810
+     - 15
+     - 1.68
+
+An anchor is the point of a row nearest the centre of its region's cells,
+clear of macros. For ``read`` the centre is moved to the east edge of the
+SRAMs, and for ``channel<n>`` it is the middle of the partition's west edge.
+Every cell of a cluster stands within 3 um of its anchor. The partition's
+anchors are in partition coordinates, and its three clusters repeat in each
+of the four copies. Since every copy is placed unrotated at x = 286.416 um and
+y = 6.480 + 136.08n um, the clusters of ``u_channel<n>`` stand at these
+points of the top:
+
+.. list-table:: Partition clusters in top coordinates, run r20
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - ``gearbox``
+     - 334.747
+     - 69.368 + 136.08n
+   * - ``scaler``
+     - 315.224
+     - 68.998 + 136.08n
+   * - ``word``
+     - 358.187
+     - 69.290 + 136.08n
+
+Each partition copy holds 45 spare cells (5.03 um2) and the top 105
+(11.74 um2), which makes 285 cells and 31.86 um2 in all. The 19 spare flops,
+three in each copy and seven at the top, have their clock tied low and belong
+to no clock tree and no scan chain. A chip-level clock or scan check must
+count them apart, as the project's own clock and flat timing checks do.
+
+Layout changes
+--------------
+
+.. list-table:: Cells of release 1.1 (run r17) and release 1.2 (run r20)
+   :header-rows: 1
+
+   * - figure
+     - partition, r17
+     - partition, r20
+     - top, r17
+     - top, r20
+   * - standard cells
+     - 35,011
+     - 35,173
+     - 46,298
+     - 46,406
+   * - flops
+     - 6,809
+     - 6,812
+     - 4,486
+     - 4,493
+   * - cell area (um2)
+     - 5,080.9
+     - 5,092.8
+     - 5,780.8
+     - 5,792.8
+   * - utilization
+     - 54.9%
+     - 55.1%
+     - 33.9%
+     - 33.9%
+   * - SLVT share
+     - 4.9%
+     - 4.9%
+     - 27.4%
+     - 27.3%
+
+In each partition copy the 124 word register flops that carry bit 7 of a code
+now take the staging register's QN directly, where release 1.1 took it
+through an inverter, so the patch adds and removes no cell. The partition
+gains its 45 spare cells and 117 hold cells (HB1xp67) from the repair of
+shift-mode hold on the staging-to-word paths. At the top, 10 new gates make
+bits 0 and 1 of the ``axi_rdata`` register, and 12 cells of the old cones are
+removed (seven gates and five repair inverters). With the 105 spare cells and
+5 shift-mode hold cells, the top gains 108 cells. No remaining cell of
+release 1.1 has moved at either level.
+
+In the partition, the VDD rails west of the first VDD strap were fed from one
+end only, and clock leaf buffers of release 1.1 stand on several of those
+rail ends. The change therefore lays 230 stubs on M4, one under the strap's
+via stack on every VDD rail, from the first VDD strap (x = 6.828 um) out to
+x = 1.306 um, 5.52 um each and 1,270 um in all. Each stub is tied down to its
+rail by two vias (x = 1.404 and 4.068 um), 460 in all. The 331 signal and
+clock nets near the stubs were routed again, 19 partition clock nets among
+them, with the same pins. The stubs lie inside the partition's M4
+obstruction, so its abstract does not change. The partition's static drop
+falls from 0.497% in run r17 to 0.246% in run r20 (Power).
+
+Views of both releases
+----------------------
+
+Each view of release 1.2 was compared with the same file of release 1.1 (run
+r17), byte for byte, and where they differ, line by line.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - LEF abstract
+     - byte-equal
+     - byte-equal
+   * - Liberty, functional mode, SS, TT and FF
+     - changed in timing values, with the same pins and arc types
+     - changed in timing values, with the same pins and arc types
+   * - Liberty, shift mode, SS and FF
+     - changed in timing values, with the same pins and arc types
+     - changed in timing values, with the same pins and arc types
+   * - SPEF, SS, TT and FF
+     - changed
+     - changed
+   * - netlist
+     - changed, with the same ports
+     - changed, with the same ports
+   * - SDC, functional and shift modes, and the copies without driving cells
+       (``views.sdc``, ``views_shift.sdc``)
+     - byte-equal
+     - byte-equal
+   * - pin order
+     - differs only in its first line, which names the source DEF
+       (``build/dac_channel/final.def`` in release 1.1,
+       ``build/dac_channel/eco/final.def`` in release 1.2). Every pin row is
+       byte-equal.
+     - differs only in its first line, which names the source DEF
+       (``build/dac_serializer/final.def`` in release 1.1,
+       ``build/dac_serializer/eco/final.def`` in release 1.2). Every pin row
+       is byte-equal.
+   * - DAC timing view, table (``dac_serializer.dac_timing.txt``)
+     -
+     - changed. Its first line and its inputs name the database, SPEF and
+       partition Liberty of release 1.2, and the window figures move by
+       0.2 ps at most (DAC timing view).
+   * - DAC timing view, chip-level constraints
+       (``dac_serializer.dac_route.sdc``)
+     -
+     - its first line names the database of release 1.2, and its comment
+       lines hold the new window. Every command line is byte-equal.
+   * - GDS
+     - changed, with the same outline, pin shapes and pin labels
+     - changed, with the same outline, pin shapes and pin labels
+   * - DEF and database
+     - changed. The DEF has the same die area and PINS section.
+     - changed. The DEF has the same die area, PINS and BLOCKAGES sections.
+
+The partition's LEF abstract is byte-equal to that of release 1.1, and its
+GDS has the same outline (77.76 by 125.28 um), the same 1,551 signal pin
+shapes and labels on M4, and the same supply pin shapes and labels on M5. A
+GDS file holds the date on which it was written, so the GDS files were
+compared by the top cell's bounding box and boundary and by every pin shape
+and label, not byte for byte. The top's GDS keeps its 6,207 signal pins on M4
+and its supply pins on M9 in the same way. Beside the views, the partition's
+database checksum (``dac_channel.sum``) and the timing session logs differ
+too, and are not part of the hand-off.
 
 Outline
 =======
@@ -55,89 +355,94 @@ Views
 =====
 
 Every view is generated by make from a checkout, and no generated view is
-committed. ``make handoff``, run from either level, writes the views of both
-levels. It builds the partition's layout and views through ``make
-LEVEL=dac_channel finish views``, then the top's layout, and writes the top's
-views, the pin orders and the DAC timing view. ``make signoff`` runs it too.
-Paths are under ``build/``.
+committed. The views of release 1.2 come from the stages of the engineering
+change. ``make LEVEL=dac_channel eco`` writes the partition's layout and
+views, ``make LEVEL=dac_serializer eco`` the top's layout, and ``make
+eco-handoff`` the top's views, the pin orders and the DAC timing view. ``make
+signoff`` runs all three after it has rebuilt release 1.1, whose views ``make
+handoff`` still writes under ``dac_channel/views`` and
+``dac_serializer/views``. Paths are under ``build/``.
 
-.. list-table:: Views of the top
+.. list-table:: Views of the top, release 1.2
    :header-rows: 1
 
    * - view
      - file
      - written by
    * - LEF abstract
-     - ``dac_serializer/views/dac_serializer.lef``
-     - ``make handoff``
+     - ``dac_serializer/eco/views/dac_serializer.lef``
+     - ``make eco-handoff``
    * - Liberty, functional mode, SS, TT and FF
-     - ``dac_serializer/views/dac_serializer_slow.lib``,
+     - ``dac_serializer/eco/views/dac_serializer_slow.lib``,
        ``dac_serializer_typical.lib``, ``dac_serializer_fast.lib``
-     - ``make handoff``
+     - ``make eco-handoff``
    * - Liberty, shift mode, SS and FF
-     - ``dac_serializer/views/dac_serializer_shift_slow.lib``,
+     - ``dac_serializer/eco/views/dac_serializer_shift_slow.lib``,
        ``dac_serializer_shift_fast.lib``
-     - ``make handoff``
+     - ``make eco-handoff``
    * - SPEF
-     - ``dac_serializer/views/dac_serializer_slow.spef``,
+     - ``dac_serializer/eco/views/dac_serializer_slow.spef``,
        ``dac_serializer_typical.spef``, ``dac_serializer_fast.spef``
-     - ``make handoff``
+     - ``make eco-handoff``
    * - netlist, partitions as instances
-     - ``dac_serializer/views/dac_serializer.v``
-     - ``make handoff``
+     - ``dac_serializer/eco/views/dac_serializer.v``
+     - ``make eco-handoff``
    * - SDC, functional and shift modes
-     - ``dac_serializer/views/dac_serializer.func.sdc``,
+     - ``dac_serializer/eco/views/dac_serializer.func.sdc``,
        ``dac_serializer.shift.sdc``
-     - ``make handoff``
+     - ``make eco-handoff``
    * - pin order
-     - ``dac_serializer/views/dac_serializer.pins.txt``
-     - ``make pin-order``, run by ``make handoff``
+     - ``dac_serializer/eco/views/dac_serializer.pins.txt``
+     - ``make pin-order``, run by ``make eco-handoff``
    * - DAC timing view
-     - ``dac_serializer/views/dac_serializer.dac_timing.txt``,
+     - ``dac_serializer/eco/views/dac_serializer.dac_timing.txt``,
        ``dac_serializer.dac_route.sdc``
-     - ``make dac-timing``, run by ``make handoff``
-   * - GDS, merged with the partitions
-     - ``dac_serializer/final.gds``
-     - ``make LEVEL=dac_serializer finish``, run by ``make handoff``
+     - ``make dac-timing``, run by ``make eco-handoff``
+   * - GDS, merged with the partitions of release 1.2
+     - ``dac_serializer/eco/final.gds``
+     - ``make LEVEL=dac_serializer eco``
    * - DEF and database
-     - ``dac_serializer/final.def``, ``dac_serializer/10_finish.odb``
-     - ``make LEVEL=dac_serializer finish``, run by ``make handoff``
+     - ``dac_serializer/eco/final.def``, ``dac_serializer/eco/10_finish.odb``
+     - ``make LEVEL=dac_serializer eco``
 
-.. list-table:: Views of the partition
+.. list-table:: Views of the partition, release 1.2
    :header-rows: 1
 
    * - view
      - file
      - written by
    * - LEF abstract
-     - ``dac_channel/views/dac_channel.lef``
-     - ``make LEVEL=dac_channel views``, run by ``make handoff``
+     - ``dac_channel/eco/views/dac_channel.lef``
+     - ``make LEVEL=dac_channel eco``
    * - Liberty, functional mode, SS, TT and FF
-     - ``dac_channel/views/dac_channel_slow.lib``,
+     - ``dac_channel/eco/views/dac_channel_slow.lib``,
        ``dac_channel_typical.lib``, ``dac_channel_fast.lib``
-     - ``make LEVEL=dac_channel views``
+     - ``make LEVEL=dac_channel eco``
    * - Liberty, shift mode, SS and FF
-     - ``dac_channel/views/dac_channel_shift_slow.lib``,
+     - ``dac_channel/eco/views/dac_channel_shift_slow.lib``,
        ``dac_channel_shift_fast.lib``
-     - ``make LEVEL=dac_channel views``
+     - ``make LEVEL=dac_channel eco``
    * - SPEF
-     - ``dac_channel/views/dac_channel_slow.spef``,
+     - ``dac_channel/eco/views/dac_channel_slow.spef``,
        ``dac_channel_typical.spef``, ``dac_channel_fast.spef``
-     - ``make LEVEL=dac_channel views``
+     - ``make LEVEL=dac_channel eco``
    * - netlist
-     - ``dac_channel/views/dac_channel.v``
-     - ``make LEVEL=dac_channel views``
+     - ``dac_channel/eco/views/dac_channel.v``
+     - ``make LEVEL=dac_channel eco``
    * - SDC, functional and shift modes
-     - ``dac_channel/views/dac_channel.func.sdc``,
+     - ``dac_channel/eco/views/dac_channel.func.sdc``,
        ``dac_channel.shift.sdc``
-     - ``make LEVEL=dac_channel views``
+     - ``make LEVEL=dac_channel eco``
    * - pin order
-     - ``dac_channel/views/dac_channel.pins.txt``
-     - ``make pin-order``, run by ``make handoff``
+     - ``dac_channel/eco/views/dac_channel.pins.txt``
+     - ``make pin-order``, run by ``make eco-handoff``
    * - GDS, DEF and database
-     - ``dac_channel/final.gds``, ``dac_channel/final.def``,
-       ``dac_channel/10_finish.odb``
-     - ``make LEVEL=dac_channel finish``
+     - ``dac_channel/eco/final.gds``, ``dac_channel/eco/final.def``,
+       ``dac_channel/eco/10_finish.odb``
+     - ``make LEVEL=dac_channel eco``
+
+The database ``10_finish.odb`` of each level's change is a link to the last
+stage's database, ``12_eco_hold.odb``.
 
 The abstracts, Liberty, SPEF and netlists are written by the same script
 from the routed database with freshly extracted wires. Each corner's Liberty
@@ -184,7 +489,9 @@ the check, not enforced. ``make check-pin-order-selftest`` runs the check on
 a copy of the top's file in which lanes 0 and 1 of ``in_data`` bit 0 trade
 places, and so do ``dac2_data`` bits 247 and 248, and passes only when the
 check reports both swaps and the difference from the layout. On the layouts
-of run r17 the check and its self-test pass.
+of release 1.2 (run r20) the check passes, and the self-test's report holds
+both swaps and the difference from the layout. For release 1.2, ``make
+eco-checks`` runs the check on the pin files and layouts under ``eco/``.
 
 Top west edge
 -------------
@@ -356,13 +663,13 @@ the retimer's setup and hold leave data changes from 250 ps to 1,955.6 ps
 after a forwarded edge. The launch one core cycle (888.9 ps) after that edge
 lands the change near 900 ps.
 
-The measured window below is that of run r17, in the functional mode at the
+The measured window below is that of run r20, in the functional mode at the
 serializer's pins, with 5% OCV and the common clock path credited. The
 margins are measured from the ends of the allowed window. The slacks are the
 margins less the clock uncertainty of the constraints (8 ps for hold and
 106.7 ps for setup).
 
-.. list-table:: Data change after the rising edge of ``dac<n>_clk``, run r17 (ps)
+.. list-table:: Data change after the rising edge of ``dac<n>_clk``, run r20 (ps)
    :header-rows: 1
 
    * - corner
@@ -375,78 +682,83 @@ margins less the clock uncertainty of the constraints (8 ps for hold and
      - setup slack
    * - SS
      - 0
-     - 902.3
+     - 902.1
      - 1,028.8
-     - 652.3
-     - 926.7
-     - 644.3
-     - 820.0
+     - 652.1
+     - 926.8
+     - 644.1
+     - 820.1
    * - SS
      - 1
-     - 902.0
+     - 901.9
      - 1,028.1
-     - 652.0
-     - 927.4
-     - 644.0
-     - 820.7
+     - 651.9
+     - 927.5
+     - 643.9
+     - 820.8
    * - SS
      - 2
-     - 901.8
-     - 1,028.2
-     - 651.8
+     - 901.6
+     - 1,028.1
+     - 651.6
      - 927.4
-     - 643.8
+     - 643.6
      - 820.7
    * - SS
      - 3
-     - 902.5
-     - 1,028.3
-     - 652.5
+     - 902.3
+     - 1,028.2
+     - 652.3
      - 927.3
-     - 644.5
+     - 644.3
      - 820.6
    * - FF
      - 0
-     - 908.8
+     - 908.7
      - 978.8
-     - 658.8
+     - 658.7
      - 976.8
-     - 650.8
+     - 650.7
      - 870.1
    * - FF
      - 1
-     - 908.7
+     - 908.6
      - 978.5
-     - 658.7
+     - 658.6
      - 977.1
-     - 650.7
+     - 650.6
      - 870.4
    * - FF
      - 2
-     - 908.3
+     - 908.2
      - 978.5
-     - 658.3
+     - 658.2
      - 977.0
-     - 650.3
-     - 870.3
+     - 650.2
+     - 870.4
    * - FF
      - 3
-     - 908.9
+     - 908.8
      - 978.5
-     - 658.9
+     - 658.8
      - 977.0
-     - 650.9
-     - 870.3
+     - 650.8
+     - 870.4
 
 Both paths start at the partition's clock entry. The forwarded clock leaves
 from its divider flop, and the data from the word register on clk_dac, whose
 divider is tapped at the same point, so the earliest change stays between
-901.8 and 908.9 ps at both corners and on all four channels. Any difference
+901.6 and 908.8 ps at both corners and on all four channels. Any difference
 in delay between the data and clock routes from the serializer's pins to the
 DAC's pins moves the data change by that amount. The slacks allow the data
-route to be at most 643.8 ps faster or 820.0 ps slower than the word clock
-route, on every channel at both corners. Routes matched to within 643.8 ps
+route to be at most 643.6 ps faster or 820.1 ps slower than the word clock
+route, on every channel at both corners. Routes matched to within 643.6 ps
 either way are therefore safe.
+
+Against release 1.1 (run r17), every figure of the table moves by 0.2 ps at
+most. The earliest change comes up to 0.2 ps sooner, and the allowed route
+mismatch narrows from 643.8 to 643.6 ps on the fast side and widens from
+820.0 to 820.1 ps on the slow side.
 
 ``dac_serializer.dac_timing.txt`` holds the table with the earliest and
 latest bit of each channel. ``dac_serializer.dac_route.sdc`` holds the
@@ -515,18 +827,18 @@ early and late arrival.
 clk_tx
 ------
 
-.. list-table:: clk_tx arrivals at the top's registers, run r17 (ps)
+.. list-table:: clk_tx arrivals at the top's registers, run r20 (ps)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - latest late arrival at the top's registers (limit 350)
-     - 339.1
-     - 230.4
+     - 339.5
+     - 230.7
    * - mean late arrival at the top's registers
      - 324.2
-     - 211.5
+     - 211.6
    * - mean mid arrival at the top's registers
      - 302.4
      - 197.7
@@ -535,7 +847,7 @@ clk_tx
      - 192 to 203
    * - mid arrival at the other top registers and SRAM clock pins
      - 291 to 317
-     - 190 to 215
+     - 190 to 216
 
 The latest arrival meets the specification's 350 ps.
 
@@ -549,16 +861,19 @@ shaper inputs against the ``clk_tx`` pin.
 
 The shaper input registers have a tree of their own, which hangs from the
 root clock mux behind three delay cells. It lands them at the mean of the
-top's other registers, with no lead. In run r17 their mean mid arrival is
+top's other registers, with no lead. In run r20 their mean mid arrival is
 305.1 ps against 300.0 ps for the other registers at SS, and 197.2 ps
-against 198.2 ps at FF. Many registers therefore lie next to the mean (56
-within 0.1 ps of it at SS and 121 at FF), and the register that is named as
+against 198.2 ps at FF. Many registers therefore lie next to the mean (55
+within 0.1 ps of it at SS and 120 at FF), and the register that is named as
 the reference depends on rounding. The clock arrival records, which hold
-arrivals to 0.01 ps, name ``u_input_port.entry_data[1211]`` at SS and
-``u_input_port.entry_data[401]`` at FF. The flat timing check names
-``u_corner_turn.row_data[1102]`` at SS and ``u_input_port.entry_data[1863]``
-at FF. Each of these lands within 0.1 ps of the mean (302.4 ps at SS and
-197.7 ps at FF), so the shaper can take the mean as the reference latency.
+arrivals to 0.01 ps, name ``u_corner_turn.row_data[1667]`` at SS and
+``u_input_port.entry_data[601]`` at FF. The flat timing check names
+``u_corner_turn.row_data[1485]`` at SS and, at FF, the clock pin of the SRAM
+of set B, bank 5 (``u_corner_turn.gen_set[1].gen_bank[5].u_bank.u_sram``).
+Each of these lands within 0.1 ps of the mean (302.4 ps at SS and 197.7 ps
+at FF), so the shaper can take the mean as the reference latency. In run r17
+the records named ``u_input_port.entry_data[1211]`` and ``[401]``, and the
+top's clk_tx arrivals have moved by 0.4 ps at most since.
 
 Because the inputs' minimum delay counts from the mean at which their
 registers land, each ``in_data`` port has a hold cell (HB3xp67, instances
@@ -567,7 +882,7 @@ behind it where that buffer is short. The table counts the hold cells on
 each input by origin, as the pads and the cells of hold repair, and leaves
 the port buffer out. No input has more than one.
 
-.. list-table:: Hold cells on the ``in_data`` inputs, port buffer left out, run r17
+.. list-table:: Hold cells on the ``in_data`` inputs, port buffer left out, run r20
    :header-rows: 1
 
    * - hold cells an input
@@ -581,7 +896,7 @@ the port buffer out. No input has more than one.
 
 Slew and timing repair also put one or two cells on 484 of the inputs. On
 277 of them one of these cells is an HB1xp67, which is counted as a repair
-buffer, not as a hold cell.
+buffer, not as a hold cell. These counts are the same as in run r17.
 
 cfg_clk
 -------
@@ -593,24 +908,36 @@ with ``cfg_rst_n``. The AXI budgets (900 ps input and output delay) are
 counted against ``cfg_clk`` at its pin. In shift mode ``cfg_clk`` carries
 scan_clk through the bypassed divider.
 
-.. list-table:: clk_cfg arrivals, run r17 (ps)
+.. list-table:: clk_cfg arrivals (ps)
    :header-rows: 1
 
    * - point
+     - run
      - SS early
      - SS late
      - FF early
      - FF late
    * - ``cfg_clk`` pin
+     - r17, carried over
      - 264.4
      - 306.1
      - 164.6
      - 189.7
    * - register file, mid arrival
-     - 240 to 243
+     - r20
+     - 240 to 244
      -
      - 152 to 157
      -
+
+The ``cfg_clk`` pin arrival comes from a timing session of run r17 that is
+not part of the build (Basis of the figures) and was not repeated on release
+1.2, so the figure is carried over. It is expected unchanged, because the
+change kept the top's placement and clock tree. Every clock net of the top,
+``cfg_clk`` and the register file leaf that feeds its port buffer
+(``clknet_leaf_0_port_buffer_51_net``) included, has the same pins and wires
+in the DEF of run r20 as in that of run r17, and the register file's clk_cfg
+arrivals moved by 0.07 to 0.22 ps.
 
 Word clocks
 -----------
@@ -619,7 +946,7 @@ Each ``dac<n>_clk`` is the forwarded word clock of ``u_channel<n>``, wired
 straight from the partition's ``dac_clk`` through its port buffer. It rises
 at the clk_tx edges where the phase becomes 3.
 
-.. list-table:: Word clock arrivals at the pins, run r17 (ps)
+.. list-table:: Word clock arrivals at the pins, run r20 (ps)
    :header-rows: 1
 
    * - pin
@@ -628,33 +955,35 @@ at the clk_tx edges where the phase becomes 3.
      - FF early
      - FF late
    * - ``dac0_clk``
-     - 457.0
-     - 520.4
-     - 287.1
-     - 327.3
-   * - ``dac1_clk``
-     - 457.3
-     - 520.7
-     - 287.3
-     - 327.5
-   * - ``dac2_clk``
-     - 457.2
-     - 520.8
+     - 457.6
+     - 521.0
      - 287.4
      - 327.6
+   * - ``dac1_clk``
+     - 457.8
+     - 521.3
+     - 287.6
+     - 327.8
+   * - ``dac2_clk``
+     - 457.8
+     - 521.4
+     - 287.7
+     - 327.9
    * - ``dac3_clk``
-     - 454.9
-     - 518.2
-     - 285.3
-     - 325.3
+     - 455.4
+     - 518.7
+     - 285.6
+     - 325.6
    * - spread
      - 2.4
      - 2.7
-     - 2.0
+     - 2.1
      - 2.3
 
 The four word clocks leave their pins within 2.7 ps of each other at SS and
-2.3 ps at FF (late arrivals), against the specification's 50 ps.
+2.3 ps at FF (late arrivals), against the specification's 50 ps. Against run
+r17 every word clock arrives 0.5 to 0.6 ps later at SS and 0.3 ps later at
+FF, all four alike.
 
 Partition clocks
 ----------------
@@ -670,18 +999,22 @@ beside the exception, and setup stays single-cycle. A chip-level timing run
 that reads the partition's netlist instead of its Liberty view must carry
 the same multicycle, as the project's flat timing check does.
 
-.. list-table:: Partition register arrivals, mid arrival, run r17 (ps)
+.. list-table:: Partition register arrivals, mid arrival, run r20 (ps)
    :header-rows: 1
 
    * - registers
      - SS
      - FF
    * - clk_tx registers, staging registers included
-     - 360 to 367
+     - 360 to 368
      - 251 to 260
    * - word register (clk_dac)
      - 419 to 424
      - 285 to 290
+
+The change kept the partition's clock tree. Its 19 clock nets near the west
+stubs were routed again with the same pins, and no partition flop's arrival
+moved by more than 1.3 ps against run r17.
 
 Routing reservation
 ===================
@@ -726,7 +1059,9 @@ rail every 10 um. Below them, the grid has M1 and M2 rails and M5 and M6
 straps of each rail every 5.4 um. M7 carries only the via stacks from M8 to
 M6, in the columns between the reserved bands. The partition's supply pins
 are its M5 straps (``VDD`` and ``VSS``, 0.216 um wide, one of each rail every
-5.4 um), which the top meets from M6 at every crossing.
+5.4 um), which the top meets from M6 at every crossing. In release 1.2 the
+partition also has 230 VDD stubs on M4 at its west edge, which feed the ends
+of its VDD rails west of the first strap (Release 1.2, Layout changes).
 
 The drop analysis feeds the M9 straps from the chip's bumps, taken as
 voltage sources. Each bump stands over one strap of its rail and feeds it at
@@ -766,11 +1101,15 @@ rest from the sustained workload of the testbench.
    * - top
      - 2.5%
      - 2.24% (``VDD``)
-     - r17, sign-off
+     - r17, sign-off of release 1.1
    * - partition
      - 0.5%
-     - 0.497% (``VDD``)
-     - r17, sign-off of the partition
+     - 0.246% (``VDD``, 1.72 mV), 0.240% (``VSS``, 1.68 mV)
+     - r20, sign-off of the partition of release 1.2
+
+The partition's drop was 0.497% (``VDD``) in run r17. The top's figure is
+still that of run r17, because the top's sign-off of release 1.2 in run r20
+had not reported when these notes were written.
 
 Reset sequencing
 ================
@@ -796,8 +1135,10 @@ specification (Resets). The points that concern integration are these:
   ``cfg_rst_n`` high. A transfer open at the assertion gets no response, so
   the bridge must be reset with ``cfg_rst_n``.
 * While both resets are asserted, ``cfg_clk`` and every ``dac<n>_clk`` stop
-  low. After the release the DAC first samples an idle word, three core
-  cycles after the word register's first edge.
+  low. After the release the DAC first samples an idle word (124 codes of
+  0x80), three core cycles after the word register's first edge. Until that
+  edge the word register, which has no reset, holds an unknown word (Release
+  1.2, What the DAC sees).
 
 Scan
 ====
@@ -807,7 +1148,7 @@ reaches every flop through the root clock mux, and the dividers are
 bypassed. Both pins are held low in functional mode. Partition chains are
 wired straight from the top's pins to the partition.
 
-.. list-table:: Chains of run r17
+.. list-table:: Chains of run r20
    :header-rows: 1
 
    * - pins
@@ -834,9 +1175,11 @@ wired straight from the top's pins to the partition.
 The longest chain has 992 flops. The order of every chain, with the flops
 whose output holds the complement of the shifted bit, is written by the scan stitch stage
 to ``build/dac_serializer/scan_chains.txt`` and
-``build/dac_channel/scan_chains.txt``. In shift mode every data input and
-output of the top is budgeted at 30% of the scan_clk period (3,000 ps) from
-the mean scan_clk arrival at the top's registers.
+``build/dac_channel/scan_chains.txt``. The engineering change stitches no
+flop, so it copies both files unchanged to ``eco/`` beside its layouts, and
+the chains of release 1.2 are those of release 1.1. In shift mode every data
+input and output of the top is budgeted at 30% of the scan_clk period
+(3,000 ps) from the mean scan_clk arrival at the top's registers.
 
 Shift leaves the phase counters and dividers at scanned values, so both
 resets must be applied after every shift, as at power-up, before the
@@ -847,16 +1190,19 @@ Bring-up
 
 At power-up both resets are asserted with clk_tx running, and ``test_mode``
 and ``scan_en`` low. Both are then released, in either order. The clocks
-start in phase, and the DAC first samples idle words. The CHANNEL registers
-are written next where other than the default settings are wanted, and
-blocks can then be sent, each beginning with ``in_start``. A resync is not
-needed after such a start.
+start in phase, and the DAC first samples idle words (codes of 0x80). ID can
+be read first, and revision 2 in its bits 15:0 confirms offset binary codes at
+the DAC ports. The CHANNEL registers are written next where other than the
+default settings are wanted, and blocks can then be sent, each beginning with
+``in_start``. A resync is not needed after such a start.
 
 Basis of the figures
 ====================
 
-Every figure in these notes comes from the layouts of both levels of run
-r17, unless another run is named.
+Every figure in these notes comes from the layouts of both levels of run r20
+(release 1.2), unless another run is named. The figures of run r17 are those
+of release 1.1, and are given where release 1.2 is compared with it or where
+a figure is carried over.
 
 .. list-table::
    :header-rows: 1
@@ -869,33 +1215,49 @@ r17, unless another run is named.
      - the pin files written from both levels' ``final.def``, with
        ``make check-pin-order`` passing
    * - DAC timing view
-     - ``make dac-timing`` on the top's ``10_finish.odb``, with the top's
-       extracted SPEF and the partition's SS and FF Liberty, functional mode
-   * - clk_tx, clk_cfg, partition register and word clock arrivals, word
-       clock spread
-     - the project's clock arrival records (``make clock-arrival``), a timing
-       session of both levels' final netlists and SPEF in the functional
-       mode, with propagated clocks and 5% OCV
-   * - ``cfg_clk`` pin arrival, SRAM clock pins
-     - a timing session with the same inputs and setup, since the clock
-       arrival records hold the flops and the word clock pins only
+     - ``make dac-timing``, run by ``make eco-handoff``, on the top's
+       ``eco/10_finish.odb``, with the top's extracted SPEF and the
+       partition's SS and FF Liberty of release 1.2, functional mode
+   * - clk_tx, clk_cfg, SRAM clock pin, partition register and word clock
+       arrivals, word clock spread
+     - the project's clock arrival records (``make clock-arrival``, run by
+       ``make eco-checks`` into ``build/eco/checks``), a timing session of
+       both levels' final netlists and SPEF in the functional mode, with
+       propagated clocks and 5% OCV. The records hold every flop and SRAM
+       clock pin, and the word clock pins.
+   * - ``cfg_clk`` pin arrival
+     - a timing session of run r17 with the same inputs and setup, since the
+       clock arrival records do not hold that pin. It was not repeated on
+       release 1.2, and the figure is carried over (Clocks at the boundary,
+       cfg_clk).
    * - reference register of the shaper budgets
-     - the clock arrival records, as the top register outside the partitions
-       whose mid arrival is nearest the mean mid arrival of the top's clk_tx
-       registers, at each corner. The project's flat timing check (``make
+     - the clock arrival records, as the top register or SRAM clock pin whose
+       mid arrival is nearest the mean mid arrival of the top's clk_tx sinks,
+       at each corner. The project's flat timing check (``make
        check-flat-timing``) makes a separate pick from the timer's unrounded
-       arrivals, over one register more, and in run r17 it names other
-       registers within 0.1 ps of the mean.
+       arrivals, over one register more, and in run r20 it names other pins
+       within 0.1 ps of the mean.
    * - hold cells on the shaper inputs
      - the top's ``final.v``, each ``in_data`` input traced to its register,
        the cells counted by origin from their instance names
    * - clock tree levels of the partition
-     - the partition's ``final.v``, each register's clock traced from the
-       ``clk_tx`` pin
+     - the partition's ``final.v`` of run r17, each register's clock traced
+       from the ``clk_tx`` pin. Every clock net of run r20 connects the same
+       pins.
    * - scan chains
-     - the scan stitch stage of each level
+     - the scan stitch stage of each level, in release 1.1, and the project's
+       scan shift check on the netlists of release 1.2
    * - static IR drop
-     - the sign-off command of each level
+     - the sign-off command of each level, for the partition in run r20
+       (release 1.2) and for the top in run r17 (release 1.1)
+   * - changed cones, spare cells, hold cells, west stubs, cell counts
+     - the reports of each level's change in ``build/<level>/eco``
+       (``patch.txt``, ``eco_changes.txt``, ``eco_hold_changes.txt``,
+       ``eco_grid.txt``, ``eco_start.report.txt`` and ``eco.report.txt``)
+   * - views of both releases
+     - each file of release 1.2 compared with that of run r17, byte for byte
+       and line by line, and the GDS files by their pin shapes, labels and
+       outline
 
 The SRAM model has a typical view only (0.7 V, 25 C). Its delays are
 derated by 10% each way at both corners, so every figure on an SRAM path
@@ -906,9 +1268,9 @@ None of the DAC timing, clock arrival or pin figures passes through an SRAM.
 The kit has one set of extraction rules, so the SPEF of every corner holds
 the same parasitics and the corners differ only in their cell libraries. The
 top's SS and FF files used by the checks and the DAC timing view
-(``build/dac_serializer/dac_serializer_slow.spef`` and ``_fast.spef``) are
-identical in run r17. The partition's three views come from three
-extractions. Its SS and TT files differ in the rounding of 7 of their
-million lines. The FF file differs from each of them in the rounding of 9
-lines, and it splits one scan enable net (``scan_enable_leaf_186_net``) at
+(``build/dac_serializer/eco/dac_serializer_slow.spef`` and ``_fast.spef``)
+are identical in run r20. The partition's three views come from three
+extractions. Its SS and TT files differ in the rounding of 26 of their
+1.08 million lines. The FF file differs from them in the rounding of 28 and
+26 lines, and it splits one scan enable net (``scan_enable_leaf_186_net``) at
 one more node, with the same total capacitance.
