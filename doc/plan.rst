@@ -1106,6 +1106,15 @@ The analysis assumes 3 mW for each SRAM, 48 mW for the sixteen, all in the
 two SRAM columns. The activity for the rest comes from the sustained
 workload of the testbench.
 
+In the partition, the first M5 strap of VSS stands 2.7 um and that of VDD
+5.4 um inside the core's west edge, so the VDD rails west of it are fed from
+one end only. Release 1.1 put clock leaf buffers (BUFx12, 64 flops each) on
+several of those rail ends, where the drop reached 3.48 mV (0.497%). Release
+1.2 adds M4 stubs from the strap's via stack to each such rail end, tied to
+the rail every 2.7 um at most (Engineering change 1.2), which took the drop
+to 1.72 mV (0.25%). A later layout should start the straps closer to the
+edge instead.
+
 Scan
 ====
 
@@ -1517,6 +1526,12 @@ extracted parasitics and views, in ``build/LEVEL/eco``, beside the release
    cells), and the new cells are put on free sites next to what they
    connect to. Every cell of the start is locked while they are legalised,
    and the stage fails if one has moved.
+#. In the partition, every VDD or VSS rail that runs further west of its
+   net's first M5 strap than half the strap pitch gets a stub on M4 under
+   the strap's via stack, out to the rail's west end, tied down to the rail
+   by copies of the strap's own lower vias at most 2.7 um apart (Power
+   grid). The signal and clock nets within a strap pitch of a new shape
+   are routed again with the rest.
 #. The nets whose pins changed lose their wires and are routed again by
    incremental global routing and detailed routing.
 #. Hold in shift mode is repaired on the extracted wires, with the scan
