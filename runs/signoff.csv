@@ -12,6 +12,19 @@ dac_channel,setup_slack_ns,0.044349
 dac_channel,synth_cells,29979
 dac_channel,timed_endpoints,29236
 dac_channel,wire_length_um,147583
+dac_channel-eco,cell_area_um2,5092.78
+dac_channel-eco,core_area_um2,9335.87
+dac_channel-eco,die_area_um2,9741.77
+dac_channel-eco,excepted_endpoints,992
+dac_channel-eco,exceptions,5
+dac_channel-eco,hold_slack_ns,0.003824
+dac_channel-eco,multicycles,2
+dac_channel-eco,period_ns,0.888889
+dac_channel-eco,power_mw,20.0078
+dac_channel-eco,setup_slack_ns,0.04379
+dac_channel-eco,synth_cells,30529
+dac_channel-eco,timed_endpoints,29236
+dac_channel-eco,wire_length_um,147679
 dac_serializer,bench_cycles_per_block,64
 dac_serializer,bench_latency_cycles,83
 dac_serializer,bench_samples_per_block,1984
@@ -29,3 +42,20 @@ dac_serializer,setup_slack_ns,0.053274
 dac_serializer,synth_cells,17681
 dac_serializer,timed_endpoints,38856
 dac_serializer,wire_length_um,1.82191e+06
+dac_serializer-eco,bench_cycles_per_block,64
+dac_serializer-eco,bench_latency_cycles,83
+dac_serializer-eco,bench_samples_per_block,1984
+dac_serializer-eco,cell_area_um2,5792.77
+dac_serializer-eco,core_area_um2,207221
+dac_serializer-eco,die_area_um2,208222
+dac_serializer-eco,excepted_endpoints,7960
+dac_serializer-eco,exceptions,10
+dac_serializer-eco,hold_slack_ns,0.002986
+dac_serializer-eco,max_delays_ns,0.888889
+dac_serializer-eco,multicycles,6
+dac_serializer-eco,period_ns,0.888889
+dac_serializer-eco,power_mw,242.412
+dac_serializer-eco,setup_slack_ns,0.054311
+dac_serializer-eco,synth_cells,17689
+dac_serializer-eco,timed_endpoints,38856
+dac_serializer-eco,wire_length_um,1.82282e+06
