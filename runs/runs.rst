@@ -254,3 +254,28 @@ record beside this table.
      - 0
      - 5,780.8 (top cells); 5,080.9 (partition)
      - r18_release.rst
+   * - r19
+     - e6dd60b to f18be02
+     - both
+     - ECO stages of release 1.2 on the rebuilt release 1.1 layouts, with
+       ``--only`` sign-off groups and the own checks
+     - +43.8 (partition, sign-off); +48.8 (top, ECO stage)
+     - 0
+     - -3.2 (partition, shift, FF, first build), then +3.8
+     - 0
+     - 0
+     - 5,092.8 (partition); 5,792.5 (top cells)
+     - r19_eco_stages.rst
+   * - r20
+     - f18be02
+     - both
+     - release 1.2: ``make signoff`` from a clean checkout with
+       ``--record``: release 1.1 rebuilt and matched to r17, ECO at both
+       levels, whole sign-off of both ECO configurations, every own check
+     - +43.8 (partition); +54.3 (top)
+     - 0
+     - +3.8 (partition, shift, FF); +3.0 (top, FF, clk_cfg crossing) (top)
+     - 0
+     - 0
+     - 5,092.8 (partition); 5,792.8 (top cells)
+     - r20_eco_signoff.rst
