@@ -274,8 +274,46 @@ record beside this table.
        levels, whole sign-off of both ECO configurations, every own check
      - +43.8 (partition); +54.3 (top)
      - 0
-     - +3.8 (partition, shift, FF); +3.0 (top, FF, clk_cfg crossing) (top)
+     - +3.8 (partition, shift, FF); +3.0 (top, FF, clk_cfg crossing)
      - 0
      - 0
      - 5,092.8 (partition); 5,792.8 (top cells)
      - r20_eco_signoff.rst
+   * - r21
+     - 9790408
+     - both
+     - release 1.2: ``signoff run --release`` on the r20 build; the
+       partition passed, the top's run was cut off when the machine was
+       shut down, and the build was lost
+     - +43.8 (partition)
+     - 0
+     - +3.8 (partition, shift, FF)
+     - 0
+     - 0
+     - 5,092.8 (partition)
+     - r21_release.rst
+   * - r22
+     - 05ce56c
+     - both
+     - release 1.2: ``make signoff`` from a clean checkout with
+       ``--record`` on the replacement machine; layouts, record and own
+       checks' figures equal to r20's
+     - +43.8 (partition); +54.3 (top)
+     - 0
+     - +3.8 (partition, shift, FF); +3.0 (top, FF, clk_cfg crossing)
+     - 0
+     - 0
+     - 5,092.8 (partition); 5,792.8 (top cells)
+     - r22_release_build.rst
+   * - r23
+     - 05ce56c
+     - both
+     - release 1.2: ``signoff run --release`` at both levels on the r22
+       build (both PASS)
+     - +43.8 (partition); +54.3 (top)
+     - 0
+     - +3.8 (partition, shift, FF); +3.0 (top, FF)
+     - 0
+     - 0
+     - 5,092.8 (partition); 5,792.8 (top cells)
+     - r23_release.rst
