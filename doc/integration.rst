@@ -11,7 +11,9 @@ signal pin stands on the north or south edge. The ports and registers are
 specified in the interface specification, and the design in the
 specification. These notes describe release 1.2. Its figures are those of the
 layouts of run r20, which builds release 1.2 from a clean checkout, unless
-another run is named.
+another run is named. Run r22, the release build of commit 05ce56c, made the
+same layouts byte for byte (final DEF SHA-256 ``f08b7d1a...`` and
+``efe87ae5...``), and its own checks printed the same figures.
 
 Release 1.2
 ===========

@@ -11,7 +11,7 @@ codes, delays each of its four DAC sub-lanes by a programmable offset and
 packs the samples into 124-sample words on its own /4 word clock. An
 AXI4-Lite register file on the /2 clock sets the scaling and offsets.
 
-![Routed top level with the four partitions on the east edge, run r17](runs/images/r17_dac_serializer.png)
+![Routed top level of release 1.2 with the four partitions on the east edge, run r20, whose layout r22 rebuilt byte for byte](runs/images/r20_dac_serializer.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the hand-off in
@@ -20,51 +20,67 @@ their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Both levels are signed off, and every target of the specification is met.
-Run r17, `make signoff` from a clean checkout of commit 5dd71e6, gives
-SIGNOFF PASS for the partition `dac_channel` and for the top
-`dac_serializer`, with timing at every corner of both modes, gate
-simulations, DRC, LVS and static drop included, and every own check passes,
-so the make target exits 0. Release 1.1 is made from that build, and its
-`--release` run (r18) gives SIGNOFF PASS at both levels (Releases).
-The RTL is frozen at commit 1e56ac4; later changes to it need a reason from
-a report, a review or a failing test.
+Release 1.2 is signed off at both levels, and every target of the
+specification is met. It sends offset-binary codes (idle code 0x80) to the
+DACs and reads ID revision 2, and it is made as an engineering change (ECO)
+on the routed layouts of release 1.1 (specification, Engineering change
+1.2). `rtl/`, `tb/`, `model/` and the flow stay as release 1.1, so that make
+rebuilds its layouts, and the change is a patch in `eco/` that make applies
+to a copy. Run r22, `make signoff` from a clean checkout of commit 05ce56c,
+rebuilt release 1.1, checked it against run r17, made the ECO at both
+levels and gave SIGNOFF PASS for `dac_channel-eco` and
+`dac_serializer-eco`, with timing at every corner of both modes, gate
+simulations, equivalence with the resynthesised and the patched RTL, the
+frozen layout, DRC, LVS and static drop included, and every own check
+passed. Release 1.2 is made from that build, and its `--release` run (r23)
+gives SIGNOFF PASS at both levels (Releases).
 
 Each figure names the run that made it, and `runs/runs.rst` gives the
-commit of each run. Every figure of r17 comes from that one run: the whole
-sign-off of both levels with `--record` and the project's own checks, on
-the layouts that `make signoff` built. Later commits change the documents
-and the records only.
+commit of each run. Every figure of r22 comes from that one run. Run r20
+(commit f18be02) had given the same layouts byte for byte and the same
+figures; its build was lost with the machine that held it, and r22 made it
+again on the replacement.
 
 | target (specification) | limit | `dac_channel` | `dac_serializer` | run |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +44.3 ps | +53.3 ps | r17 |
-| hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | +1.2 ps (shift, FF) | +2.9 ps (FF, clk_cfg crossing) | r17 |
-| flat timing across the levels, both modes, setup at SS, hold at SS and FF | 0 ps | | setup +43.3 ps; hold +27.4 / +4.4 ps func SS / FF, +20.6 / +3.0 ps shift SS / FF | r17 |
-| SLVT share of cells | 35% | 4.9% | 27.4% | r17 |
-| partition utilization, outline (goal 9,750 um2) | 56% | 54.9%, 9,741.8 um2 | | r17 |
-| channels between partitions | 12 um | | 10.8 um | r17 |
-| skew within a partition (clk_tx, clk_dac) | 80 ps | 5.1 ps, 2.5 ps | | r17 |
-| clk_tx skew across the levels, SS / FF (mid arrivals) | 100 ps | | 76.2 / 69.3 ps | r17 |
-| skew at crossing flop pairs, clk_cfg and clk_dac against clk_tx, SS | 100 ps | | 67.1 ps, 59.6 ps | r17 |
-| clk_tx insertion to top flops | 350 ps | | 339.1 ps | r17 |
-| clk_tx insertion to partition flops, from the top's port | 595 ps | 394.7 ps | | r17 |
-| clk_cfg insertion | 420 ps | | 262.5 ps | r17 |
-| clk_dac insertion, from the top's port | 714 ps | 454.9 ps | | r17 |
-| word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 2.7 / 2.3 ps | r17 |
-| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.50% | 2.24% | r17 |
-| DAC timing at the pins, hold and setup margin, worst channel and corner | 250 ps, 1.6 ns | | 651.8 ps, 926.7 ps | r17 |
-| hold cells on a shaper input (pads and repair hold cells) | 1 | | at most 1 | r17 |
-| cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r17 |
-| latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r17 |
-| divider phases after every reset and resync, words aligned | pass | | pass | r17 |
-| scan shift through every chain | pass | 8 chains | 40 chains | r17 |
-| placed cells (specification, Sizes) | 35,050 / 46,250 | 35,011 | 46,298 | r17 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r17 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +43.8 ps | +54.3 ps | r22 |
+| hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | +3.8 ps (shift, FF) | +3.0 ps (FF, clk_cfg crossing) | r22 |
+| flat timing across the levels, both modes, setup at SS, hold at SS and FF | 0 ps | | setup +43.2 ps; hold +27.4 / +4.4 ps func SS / FF, +21.1 / +5.9 ps shift SS / FF | r22 |
+| SLVT share of cells | 35% | 4.9% | 27.3% | r22 |
+| partition utilization, outline (goal 9,750 um2) | 56% | 55.1%, 9,741.8 um2 | | r22 |
+| channels between partitions | 12 um | | 10.8 um | r17; outline and placement kept, frozen check of r22 |
+| skew within a partition (clk_tx, clk_dac) | 80 ps | 5.1 ps, 2.5 ps | | r22 |
+| clk_tx skew across the levels, SS / FF (mid arrivals) | 100 ps | | 76.3 / 69.4 ps | r22 |
+| skew at crossing flop pairs, clk_cfg and clk_dac against clk_tx, SS | 100 ps | | 67.0 ps, 59.9 ps | r22 |
+| clk_tx insertion to top flops | 350 ps | | 339.5 ps | r22 |
+| clk_tx insertion to partition flops, from the top's port | 595 ps | 394.8 ps | | r22 |
+| clk_cfg insertion | 420 ps | | 262.7 ps | r22 |
+| clk_dac insertion, from the top's port | 714 ps | 455.3 ps | | r22 |
+| word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 2.7 / 2.3 ps | r22 |
+| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.25% | 2.24% | r22 |
+| DAC timing at the pins, hold and setup margin, worst channel and corner | 250 ps, 1.6 ns | | 651.6 ps, 926.8 ps | r22 |
+| hold cells on a shaper input (pads and repair hold cells) | 1 | | at most 1 | r17; the ECO's five hold cells feed partition `row_data` pins (r22) |
+| cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r22 |
+| latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r22 |
+| divider phases after every reset and resync, words aligned | pass | | pass | r22 |
+| scan shift through every chain | pass | 8 chains | 40 chains | r22 |
+| placed cells (specification, Sizes) | 35,050 / 46,250 | 35,173 | 46,406 | r22 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r22 |
+
+The ECO, as the sign-off's frozen check and the stages' reports give it:
+
+| figure | `dac_channel` | `dac_serializer` | run |
+|---|---|---|---|
+| changed cones (endpoints whose function changed) | 124 word register sign bits | read data bits 0 and 1 | r22 |
+| cells added (patch, spare, hold) | 162 (0, 45, 117) | 120 (10, 105, 5) | r22 |
+| cells removed, resized, moved | 0, 0, 0 | 12, 0, 0 | r22 |
+| nets rerouted | 706 | 89 | r22 |
+| spare cells, area | 45, 5.03 um2 (3 clusters) | 105, 11.74 um2 (7 clusters) | r22 |
+| power grid stubs on the west rail ends | 230 on M4 | none | r22 |
+| power at TT on the workload, r17 / r22 | 20.0 / 20.0 mW | 242.4 / 242.4 mW | r17, r22 |
 
 Paths that touch the SRAMs rest on the SRAM's typical-only timing view, so
-their figures are estimates. The top's worst hold slack in shift mode at FF
-(+7.3 ps) is one of them.
+their figures are estimates.
 
 ## Open items
 
@@ -73,28 +89,39 @@ are:
 
 * The skew targets are held on mid arrivals, the mean of the early and late
   arrival at each clock pin. Read late against early, the latest partition
-  register and the earliest top register are 124.6 ps apart at SS and
-  101.2 ps at FF (r17), over the 100 ps. Timing across the levels is judged
-  with the derates by the flat timing check, which passes.
-* Several margins are thin: the partition's hold in shift mode at FF
-  (+1.2 ps, staging register to word register), the top's hold at FF
-  (+2.9 ps), flat hold at FF (+4.4 and +3.0 ps), and the partition's static
-  drop (0.50% on VDD against its 0.5% share).
+  register and the earliest top register were 124.6 ps apart at SS and
+  101.2 ps at FF in r17, over the 100 ps; the ECO kept the clock trees.
+  Timing across the levels is judged with the derates by the flat timing
+  check, which passes.
+* Several margins stay thin: the partition's hold in shift mode at FF
+  (+3.8 ps, staging register to word register), the top's hold at FF
+  (+3.0 ps, a clk_cfg crossing), and flat hold at FF (+4.4 and +5.9 ps).
+* The partition's static drop is mended in the ECO by power stubs on the
+  west rail ends (0.50% in r17, 0.25% in r22); its cause, clock leaf
+  buffers of the 64-flop clusters on those rail ends, stays until the next
+  layout, and the sign-off's DRC samples windows, so part of the west strip
+  where the stubs stand was not checked by the deck (run r19).
 * Each shaper input passes an HB3xp67 port buffer at the port and, on 1,715
   inputs, a pad. The port buffer's weak drive on the wire to its register
-  took a slew or setup repair buffer on 484 inputs (r16); placing it beside
-  the register removed those but put two or three hold cells on 22 inputs
-  and was not kept.
+  took a slew or setup repair buffer on 484 inputs (r16).
 * The floorplan check's summary line of the chain count gives the planned
   figures in brackets even where it fails.
+* The ECO's cone comparison rests on 4,096 random patterns, which are no
+  proof; the sign-off's equivalence and RTL checks prove the result.
+* The ECO configurations carry the levels' limits and a `[frozen]` table.
+  The ECO's own targets (the changed cones and spare counts of
+  `eco/expected.txt`, and no start cell moved) are held by the ECO stage,
+  which fails otherwise, not by the sign-off command.
+* The 19 spare flops have their clock pins tied low, so chip-level clock
+  and scan checks must leave them out, as the own checks do.
 
 Mutant survivors, which the sign-off's mutant check counts within its bars
-(one in the partition and two at the top in r17). None can be killed by a
-test, because none changes an output from a start of zeros under any input
-sequence. The sign-off's own proof of each stops undecided, so they stay
-survivors in its list. Each is proved equal to the RTL by `make proofs`
-(`tests/proofs`, runs r14 and r15), which also shows a counterexample for
-one bad variant of each:
+(one in the partition and two at the top, the same in release 1.2). None can
+be killed by a test, because none changes an output from a start of zeros
+under any input sequence. The sign-off's own proof of each stops undecided,
+so they stay survivors in its list. Each is proved equal to the RTL by `make
+proofs` (`tests/proofs`, runs r14 and r15), which also shows a
+counterexample for one bad variant of each:
 
 * Partition, survivor 106: the gearbox's row accept without the
   `~word_flush` term. In a flush cycle the mutant still writes the row into
@@ -127,6 +154,24 @@ one bad variant of each:
 
 ## Releases
 
+Release 1.2 is made from commit 05ce56c, whose clean checkout run r22
+built and signed off with `--record`. It changes the DAC codes to offset
+binary (idle code 0x80) and the ID to 0x4453_0002, as an ECO on the routed
+layouts of release 1.1, and seeds spare cells for later metal-only
+changes. Run r23 then ran `signoff run signoff/NAME_eco.toml --release` at
+both levels on the same build and checkout, against the record in
+`runs/signoff.csv` (written by r20 and again, byte-equal, by r22). The
+commits after 05ce56c change the records and documents only.
+
+| level | verdict, r22 (`--record`) | verdict, r23 (`--release`) |
+|---|---|---|
+| `dac_channel-eco` | SIGNOFF PASS: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record | SIGNOFF PASS: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults |
+| `dac_serializer-eco` | SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt, faults, record | SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, faults |
+
+An earlier attempt, r20 on commit f18be02 with its `--release` run r21,
+gave the same layouts and a partition release PASS; the top's release run
+of r21 was cut off when its machine was shut down, and gave no verdict.
+
 Release 1.1 is made from commit 5dd71e6, whose clean checkout run r17
 built and signed off. The record that the release bars compare with came
 from that run's `--record` and is committed in `runs/signoff.csv`; run r18
@@ -152,25 +197,34 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the partition's flow from an empty build through
-global placement and the scan stitch, the equivalence proof of that
-netlist against the RTL, the early constraint and tap checks on both
-placed levels, and the floorplan check with its self-test. It takes about
-13 minutes on 15 cores (12.5 minutes on commit 5dd71e6).
+checks at both levels for release 1.1 and, on the patched copy, for release
+1.2, the partition's flow from an empty build through global placement and
+the scan stitch, the equivalence proof of that netlist against the RTL, the
+early constraint and tap checks on both placed levels, and the floorplan
+check with its self-test. It took about 4 minutes on 15 cores on commit
+05ce56c, beside a sign-off run (14.3 minutes on f18be02 on the machine
+before).
 
 | command | result |
 |---|---|
-| `make signoff` | both levels from an empty build to GDS and views, the whole sign-off of each, then every own check; fails unless both give SIGNOFF PASS and every check passes (89 minutes in r17 with `THREADS=8`) |
-| `make handoff` | both levels' layouts and views, the pin orders and the DAC timing view (listed in the integration notes) |
-| `make LEVEL=dac_channel finish views` | the partition to GDS, with its LEF, Liberty (SS, TT, FF and shift mode), SPEF, netlist and SDC under `build/dac_channel/views` |
-| `make LEVEL=dac_serializer finish` | the top to GDS with the partitions as macros, building the partition first |
-| `make checks` | the project's own checks of the targets that sign-off does not measure, on the final databases |
+| `make signoff` | release 1.2: both levels of release 1.1 from an empty build, the ECO of each level, the hand-off views, the whole sign-off of both ECO configurations, then every own check on the ECO's layouts; fails unless both give SIGNOFF PASS and every check passes (39 minutes in r22 with `THREADS=8`; 95 minutes in r20 on the machine before) |
+| `make signoff-base` | the same for release 1.1 alone, with its own configurations |
+| `make LEVEL=dac_channel eco` | the partition's ECO: the patched copy, its synthesis, the start check against r17, the changed cones, the ECO stages, GDS and views under `build/dac_channel/eco` |
+| `make LEVEL=dac_serializer eco` | the top's ECO, after the partition's, under `build/dac_serializer/eco` |
+| `make eco-handoff` | the top's views, the pin orders and the DAC timing view of release 1.2 |
+| `make eco-checks` | the own checks on the layouts of release 1.2 |
+| `make eco-source` | the patched copy of `rtl/`, `tb/`, `model/` and the cases in `build/eco` |
+| `make eco-expected-selftest` | the ECO stage's check of changed cones and spare cells, on a bad copy of its expectations |
+| `make handoff` | release 1.1's layouts and views, the pin orders and the DAC timing view |
+| `make LEVEL=dac_channel finish views` | the partition of release 1.1 to GDS, with its LEF, Liberty (SS, TT, FF and shift mode), SPEF, netlist and SDC under `build/dac_channel/views` |
+| `make LEVEL=dac_serializer finish` | the top of release 1.1 to GDS with the partitions as macros, building the partition first |
+| `make checks` | the project's own checks of the targets that sign-off does not measure, on release 1.1's databases |
 | `make checks-selftest` | each own check run on a bad input, passing only when the check fails |
 | `make cell-counts` | each level's placed cells by origin |
 | `make cases` | the test cases, regenerated by the reference model |
 | `make proofs` | the formal proofs that the three surviving mutants change no output, and of the word staging hold exception (about 12 minutes) |
-| `signoff run signoff/dac_channel.toml` | the whole sign-off of the partition (about 9 minutes in r17) |
-| `signoff run signoff/dac_serializer.toml` | the whole sign-off of the top (about 65 minutes in r17) |
+| `signoff run signoff/dac_channel_eco.toml` | the whole sign-off of the partition of release 1.2 (about 4 minutes in r23) |
+| `signoff run signoff/dac_serializer_eco.toml` | the whole sign-off of the top of release 1.2 (about 25 minutes in r23) |
 
 `build/` may be a link to a scratch folder. Every stage writes its database
 under `build/<level>/` and is redone only when the content of its inputs
@@ -192,13 +246,14 @@ used. The kit is ASAP7, read from
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module a file; `dac_pkg.sv` holds `DELAY_DEPTH` |
+| `rtl/` | SystemVerilog of release 1.1, one module a file; `dac_pkg.sv` holds `DELAY_DEPTH` |
+| `eco/` | release 1.2: the patches of the RTL and of the model and benches, the design files of the patched copy, the start's fingerprint and the expected changes |
 | `tb/` | the top and partition testbenches, the SRAM model |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases of the model, and hand-written bad inputs of the own checks |
 | `tests/proofs/` | the proofs of the surviving mutants and of the staging hold exception |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the layout scripts, one a stage, and the settings of each level |
+| `flow/` | the layout scripts, one a stage, and the settings of each level; `eco*.tcl`, `eco_cones.py`, `spares.tcl` and `eco_grid.tcl` make the ECO |
 | `tools/` | the make include, synthesis script and notes of the tools |
 | `signoff/` | the sign-off configurations, the specification's limits (locked copies) and the open items |
 | `scripts/`, `mk/` | the project's own checks and the CI targets |
