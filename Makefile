@@ -34,7 +34,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 
 RTL_PACKAGE := rtl/dac_pkg.sv
-RTL_FILES ?= $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
+RTL_NAMES := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
+
+# rtl/ holds the newest release; the flow builds release 1.1 from its own copy (mk/release.mk)
+RELEASE_ROOT := $(BUILD_ROOT)/release
+RTL_FILES ?= $(addprefix $(RELEASE_ROOT)/1.1/,$(RTL_NAMES))
 
 # SDC_<level> takes the place of one level's constraints; without any, a bare clock keeps the flow running
 SDC = $(firstword $(SDC_$(LEVEL)) $(wildcard constraints/$(LEVEL).func.sdc) $(BUILD)/bare_clock.sdc)
@@ -278,7 +282,7 @@ proofs:
 	sh tests/proofs/prove.sh $(abspath $(BUILD_ROOT))/proofs
 
 # continuous integration and the project's own checks
-include mk/ci.mk mk/checks.mk mk/handoff.mk mk/eco.mk
+include mk/release.mk mk/ci.mk mk/checks.mk mk/handoff.mk mk/eco.mk
 
 # a script of one's own in the level's environment, for reading a database: make query QUERY=file.tcl
 .PHONY: query

@@ -135,7 +135,7 @@ check-partition-area-selftest:
 
 # divider phases: the top testbench's divider run, four-state in the simulator and two-state in Verilator
 SIM_RTL_FILES ?= $(RTL_FILES)
-TOP_BENCH ?= tb/dac_serializer_tb.sv
+TOP_BENCH ?= $(RELEASE_ROOT)/1.1/tb/dac_serializer_tb.sv
 DIVIDER_FILES = $(SIM_RTL_FILES) $(KIT_MODELS) $(TOP_BENCH)
 DIVIDER_VERILATOR := $(CHECKS_ROOT)/verilator/Vdac_serializer_tb
 BENCH_ARGUMENTS := --pass-text "BENCH PASS" --fail-text "BENCH FAIL" --timeout 600
@@ -158,12 +158,13 @@ check-dividers: $(DIVIDER_VERILATOR)
 # a partition counter loaded one phase late puts every word clock out of phase with the top,
 # in both simulations
 DIVIDER_MUTANT := $(CHECKS_ROOT)/check-dividers-selftest/word_clock.sv
-DIVIDER_MUTANT_FILES = $(subst rtl/word_clock.sv,$(DIVIDER_MUTANT),$(DIVIDER_FILES))
+DIVIDER_SOURCE = $(filter %rtl/word_clock.sv,$(SIM_RTL_FILES))
+DIVIDER_MUTANT_FILES = $(patsubst %rtl/word_clock.sv,$(DIVIDER_MUTANT),$(DIVIDER_FILES))
 
 check-dividers-selftest:
 	@mkdir -p $(CHECKS_ROOT)/$@/verilator
-	sed "s/word_sync_q ? 2'd2 :/word_sync_q ? 2'd3 :/" rtl/word_clock.sv > $(DIVIDER_MUTANT)
-	@! cmp -s rtl/word_clock.sv $(DIVIDER_MUTANT) || { echo "the phase load of rtl/word_clock.sv was not found"; exit 1; }
+	sed "s/word_sync_q ? 2'd2 :/word_sync_q ? 2'd3 :/" $(DIVIDER_SOURCE) > $(DIVIDER_MUTANT)
+	@! cmp -s $(DIVIDER_SOURCE) $(DIVIDER_MUTANT) || { echo "the phase load of $(DIVIDER_SOURCE) was not found"; exit 1; }
 	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "in a cycle of phase" \
 	  $(PYTHON) scripts/run_sim.py --name dividers $(BENCH_ARGUMENTS) --log $(CHECKS_ROOT)/$@/four_state.log \
 	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(DIVIDER_MUTANT_FILES) \
@@ -213,5 +214,5 @@ check-reset-x:
 check-reset-x-selftest:
 	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "unknown after reset: axi_awready" \
 	  $(PYTHON) scripts/run_sim.py --name reset_x $(RESET_ARGUMENTS) --log $(CHECKS_ROOT)/$@/sim.log \
-	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(subst rtl/reset_sync.sv,$(CHECK_CASES)/reset_x/reset_sync.sv,$(RESET_FILES)) \
+	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(patsubst %rtl/reset_sync.sv,$(CHECK_CASES)/reset_x/reset_sync.sv,$(RESET_FILES)) \
 	  -- $(SIM_CMD) -f $(CHECKS_ROOT)/$@/files.f --top reset_x_tb

@@ -4,7 +4,7 @@ CI_CORES := 4
 CI_JOBS ?= 3
 PYTHON ?= python3
 
-CI_PARTS := ci-flow ci-signoff-top ci-signoff-partition ci-eco-source ci-signoff-eco-partition ci-signoff-eco-top \
+CI_PARTS := ci-flow ci-release-sources ci-signoff-top ci-signoff-partition ci-signoff-eco-partition ci-signoff-eco-top \
             ci-equivalence ci-early-partition ci-floorplan-partition ci-flow-top ci-early-top ci-floorplan-top \
             check-floorplan-selftest
 
@@ -39,11 +39,11 @@ $(1): $(2)
 	echo "ci: $(1) $$$$result"
 endef
 
-$(eval $(call ci_part,ci-signoff-partition,))
-$(eval $(call ci_part,ci-signoff-top,))
-$(eval $(call ci_part,ci-eco-source,))
-$(eval $(call ci_part,ci-signoff-eco-partition,ci-eco-source))
-$(eval $(call ci_part,ci-signoff-eco-top,ci-eco-source))
+$(eval $(call ci_part,ci-release-sources,))
+$(eval $(call ci_part,ci-signoff-partition,ci-release-sources))
+$(eval $(call ci_part,ci-signoff-top,ci-release-sources))
+$(eval $(call ci_part,ci-signoff-eco-partition,ci-release-sources))
+$(eval $(call ci_part,ci-signoff-eco-top,ci-release-sources))
 $(eval $(call ci_part,ci-flow,))
 $(eval $(call ci_part,ci-equivalence,ci-flow))
 $(eval $(call ci_part,ci-early-partition,ci-flow))
@@ -53,16 +53,17 @@ $(eval $(call ci_part,ci-early-top,ci-flow-top))
 $(eval $(call ci_part,ci-floorplan-top,ci-flow-top))
 $(eval $(call ci_part,check-floorplan-selftest,ci-flow-top))
 
-# sources, testbenches, coverage and mutants at both levels; open rows of the pending lists pass
+# the sources of releases 1.1 and 1.2, copied from rtl/ and patched back to 1.1
+ci-release-sources-steps:
+	$(MAKE) release-sources
+
+# sources, testbenches, coverage and mutants of releases 1.1 and 1.2 at both levels; open rows
+# of the pending lists pass
 ci-signoff-partition-steps:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
 
 ci-signoff-top-steps:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
-
-# release 1.2: the patched copy of the sources, and its benches, coverage and mutants at both levels
-ci-eco-source-steps:
-	$(MAKE) eco-source
 
 ci-signoff-eco-partition-steps:
 	signoff run signoff/$(PARTITION)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_eco_bench -j $(CI_CORES)

@@ -1,26 +1,14 @@
-# engineering change 1.2 on the routed release 1.1 layouts; rtl/, tb/ and model/ stay at 1.1,
-# and the change is a patch that make applies to a copy of them in build/eco
-ECO_SOURCE := $(BUILD_ROOT)/eco
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
-ECO_COPIED := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
+# engineering change 1.2 on the routed release 1.1 layouts, from a copy of the sources of
+# release 1.2 (mk/release.mk)
+ECO_SOURCE := $(RELEASE_ROOT)/1.2
 
 .PHONY: eco-source
 
-eco-source: $(ECO_SOURCE)/source.sum
-
-$(ECO_SOURCE)/source.sum: $(ECO_PATCHES) $(ECO_COPIED) FORCE
-	$(call input_sum,patch)
-	@if [ ! -f $(ECO_SOURCE)/ready ] || [ $@ -nt $(ECO_SOURCE)/ready ]; then \
-	  rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(ECO_SOURCE)/ready; \
-	  mkdir -p $(ECO_SOURCE)/tests && cp -r rtl tb model $(ECO_SOURCE)/ && cp -r tests/cases $(ECO_SOURCE)/tests/ && \
-	  for file in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$file || exit 1; done && \
-	  (cd $(ECO_SOURCE) && $(PYTHON) model/gen_cases.py > gen_cases.log) && touch $(ECO_SOURCE)/ready; \
-	fi
-	@test -f $(ECO_SOURCE)/ready
+eco-source: release-sources
 
 # each level's change lives in build/LEVEL/eco, laid out like a level's build folder
 ECO_BUILD := $(BUILD)/eco
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_NAMES))
 ECO_PARTITION_VIEWS := $(BUILD_ROOT)/$(PARTITION)/eco/views
 ECO_RELEASE := eco/release_1.1.txt
 # the changed cones and the spare count that the stage reports must show

@@ -28,6 +28,7 @@ LANE_SAMPLES = CHANNELS * GROUP_SAMPLES
 DEFAULT_SCALE = 8
 CODE_MIN = -128
 CODE_MAX = 127
+IDLE_CODE = 0x80
 
 # row r is read at this many edges plus r after the last entry is captured
 SRAM_READ_DELAY = 2
@@ -55,6 +56,11 @@ def scale_code(value, scale):
     if scale > 0:
         value = (value + (1 << (scale - 1))) >> scale
     return max(CODE_MIN, min(CODE_MAX, value))
+
+
+# offset binary at the DAC port, two's complement everywhere before it
+def dac_code(code):
+    return code + 0x80
 
 
 def signed16(value):
@@ -361,7 +367,7 @@ class Serializer:
                 word.append(delayed_codes)
                 word_tags.append(delayed_tags)
                 self.account(channel, slot, delayed_tags)
-            self.words[channel].append(word)
+            self.words[channel].append([[dac_code(code) for code in codes] for codes in word])
             self.tags[channel].append(word_tags)
 
     def account(self, channel, slot, tags):

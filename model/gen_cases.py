@@ -10,6 +10,7 @@ from dac_model import (
     DEFAULT_SCALE,
     DEFAULT_SETTING,
     ENTRY_SAMPLES,
+    IDLE_CODE,
     OUTPUT_SAMPLES,
     REPOSITORY,
     ROW_SAMPLES,
@@ -80,7 +81,7 @@ def check_drained(name, result):
         if block.words != OUTPUT_SAMPLES // (SUBLANES * WORD_SAMPLES):
             raise ModelError(f"{name}: block {block.number} left in {block.words} words")
     for channel in range(CHANNELS):
-        if any(any(code for code in sublane) for sublane in result.words[channel][-1]):
+        if any(any(code != IDLE_CODE for code in sublane) for sublane in result.words[channel][-1]):
             raise ModelError(f"{name}: last slot of channel {channel} is not idle")
 
 

@@ -13,6 +13,7 @@ from dac_model import (
     BLOCK_SAMPLES,
     CHANNELS,
     DEFAULT_SETTING,
+    IDLE_CODE,
     OUTPUT_SAMPLES,
     REPOSITORY,
     SUBLANES,
@@ -23,10 +24,12 @@ from dac_model import (
     ModelError,
     block_entries,
     check_case,
+    dac_code,
     main,
     read_delay_depth,
     scale_code,
     simulate,
+    word_line,
     write_case,
 )
 
@@ -61,7 +64,7 @@ def reference_codes(blocks, settings):
                 total = samples[channel][n] + (tail[channel][n] if n < TAIL_SAMPLES else 0)
                 if scale:
                     total = floor(Fraction(total, 1 << scale) + Fraction(1, 2))
-                values.append(max(-128, min(127, total)))
+                values.append(max(-128, min(127, total)) + 128)
             block_codes.append(values)
             tail[channel] = samples[channel][OUTPUT_SAMPLES:]
         codes.append(block_codes)
@@ -81,6 +84,15 @@ class Scaling(unittest.TestCase):
         ]
         for (value, scale), code in cases:
             self.assertEqual(scale_code(value, scale), code, (value, scale))
+
+    def test_interface_examples_in_offset_binary(self):
+        cases = [
+            ((383, 8), 0x81), ((384, 8), 0x82), ((-384, 8), 0x7F), ((-385, 8), 0x7E),
+            ((65534, 8), 0xFF), ((200, 0), 0xFF), ((-65536, 15), 0x7E),
+        ]
+        for (value, scale), code in cases:
+            self.assertEqual(dac_code(scale_code(value, scale)), code, (value, scale))
+        self.assertEqual([dac_code(code) for code in (-128, -1, 0, 1, 127)], [0x00, 0x7F, 0x80, 0x81, 0xFF])
 
     def test_delay_depth_from_package(self):
         self.assertTrue(4 <= DEPTH <= 16)
@@ -129,7 +141,7 @@ class Datapath(unittest.TestCase):
                 for sublane in range(SUBLANES):
                     for code, tag in zip(word[sublane], tags[sublane]):
                         if tag is None:
-                            self.assertEqual(code, 0)
+                            self.assertEqual(code, IDLE_CODE)
                             continue
                         number, index = tag
                         self.assertEqual(index % SUBLANES, sublane)
@@ -151,7 +163,8 @@ class Datapath(unittest.TestCase):
             for sublane in range(SUBLANES):
                 offset = offsets[channel][sublane]
                 stream = sublane_stream(plain, channel, sublane)
-                self.assertEqual(sublane_stream(delayed, channel, sublane), [0] * offset + stream[:len(stream) - offset])
+                self.assertEqual(sublane_stream(delayed, channel, sublane),
+                                 [IDLE_CODE] * offset + stream[:len(stream) - offset])
 
     def test_skew_across_gap(self):
         generator = random.Random(24)
@@ -165,9 +178,9 @@ class Datapath(unittest.TestCase):
             for channel in range(CHANNELS):
                 last = plain.words[channel][block.last_slot]
                 idle = result.words[channel][block.last_slot + 1]
-                self.assertEqual(idle[1], last[1][WORD_SAMPLES - offset:] + [0] * (WORD_SAMPLES - offset))
-                self.assertEqual(idle[0], [0] * WORD_SAMPLES)
-                self.assertEqual(result.words[channel][block.last_slot + 2], [[0] * WORD_SAMPLES] * SUBLANES)
+                self.assertEqual(idle[1], last[1][WORD_SAMPLES - offset:] + [IDLE_CODE] * (WORD_SAMPLES - offset))
+                self.assertEqual(idle[0], [IDLE_CODE] * WORD_SAMPLES)
+                self.assertEqual(result.words[channel][block.last_slot + 2], [[IDLE_CODE] * WORD_SAMPLES] * SUBLANES)
 
     def test_offset_changes_on_first_word_of_block(self):
         generator = random.Random(25)
@@ -185,6 +198,15 @@ class Datapath(unittest.TestCase):
             self.assertEqual(tags[new], (1, sublane))
             before = result.tags[0][slot - 1][sublane]
             self.assertEqual(before[-1], last_word[WORD_SAMPLES - 1 - old])
+
+    def test_idle_word_is_mid_scale(self):
+        result = simulate([Entry()] * 40, [], 3, DEPTH)
+        self.assertEqual(result.slots, 10)
+        for channel in range(CHANNELS):
+            for word in result.words[channel]:
+                self.assertEqual(sum(len(codes) for codes in word), 124)
+                self.assertEqual(word, [[0x80] * WORD_SAMPLES] * SUBLANES)
+                self.assertEqual(word_line(word), "80" * 124)
 
 
 class Framing(unittest.TestCase):
@@ -222,8 +244,8 @@ class Framing(unittest.TestCase):
         self.assertEqual(simulate(clean, [DEFAULT_SETTING] * 3, 0, DEPTH).words, result.words)
         reference = reference_codes(good, [DEFAULT_SETTING] * 3)
         stream = [code for word in result.words[3] for code in word[2]]
-        self.assertEqual([code for code in stream if code], [code for number in range(3)
-                         for code in reference[number][3][2::SUBLANES] if code])
+        self.assertEqual([code for code in stream if code != IDLE_CODE], [code for number in range(3)
+                         for code in reference[number][3][2::SUBLANES] if code != IDLE_CODE])
 
     def test_missing_settings_line_is_an_error(self):
         entries, firsts = build([random_block(random.Random(27))] * 2)
@@ -268,6 +290,11 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(len(names), 4 * 7)
             for name in names:
                 self.assertEqual((Path(first) / name).read_bytes(), (Path(second) / name).read_bytes(), name)
+            for name in gen_cases.CASES:
+                for channel in range(CHANNELS):
+                    lines = (Path(first) / name / f"expected{channel}.hex").read_text().split()
+                    self.assertEqual(lines[0], "80" * 124, (name, channel))
+                    self.assertEqual(lines[-1], "80" * 124, (name, channel))
 
     def test_committed_cases_match_model(self):
         cases = REPOSITORY / "tests" / "cases"

@@ -27,7 +27,7 @@ module axi_regfile
   output logic              resync_pulse
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4453_0002;
   localparam logic [4:0] DEPTH_VALUE = 5'(DELAY_DEPTH);
   localparam logic [3:0] OFFSET_LIMIT = 4'(DELAY_DEPTH - 1);
   localparam logic [3:0] SCALE_DEFAULT = 4'd8;

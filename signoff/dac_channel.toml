@@ -1,5 +1,5 @@
 include = "signoff/dac_channel.limits.toml"
-design = "designs/dac_channel.json"
+design = "designs/release_1.1/dac_channel.json"
 
 [files]
 synth = "build/dac_channel/synth.v"

@@ -1,6 +1,6 @@
 include = "signoff/dac_channel.limits.toml"
 name = "dac_channel-eco"
-design = "eco/dac_channel.json"
+design = "designs/release_1.2/dac_channel.json"
 
 [files]
 synth = "build/dac_channel/eco/synth.v"

@@ -1,5 +1,5 @@
 include = "signoff/dac_serializer.limits.toml"
-design = "design.json"
+design = "designs/release_1.1/dac_serializer.json"
 
 [vars]
 channel_views = "build/dac_channel/views"

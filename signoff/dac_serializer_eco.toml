@@ -1,6 +1,6 @@
 include = "signoff/dac_serializer.limits.toml"
 name = "dac_serializer-eco"
-design = "eco/dac_serializer.json"
+design = "designs/release_1.2/dac_serializer.json"
 
 [vars]
 channel_views = "build/dac_channel/eco/views"

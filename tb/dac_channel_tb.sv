@@ -5,6 +5,8 @@ module dac_channel_tb;
   import dac_pkg::*;
 
   localparam int NEVER = 32'h3fff_ffff;
+  localparam logic [7:0] IDLE_CODE = 8'h80;
+  localparam logic [991:0] IDLE_WORD = {124{IDLE_CODE}};
 
   // ports
   logic clk_tx = 1'b0;
@@ -115,10 +117,10 @@ module dac_channel_tb;
   logic [7:0] previous_word [124];
   int word_block = -1;
   int word_index = 0;
-  logic [991:0] staged_word = '0;
+  logic [991:0] staged_word = IDLE_WORD;
   int staged_block = -1;
   int staged_index = 0;
-  logic [991:0] model_word = '0;
+  logic [991:0] model_word = IDLE_WORD;
   int model_block = -1;
   int model_index = 0;
   int words_from = NEVER;
@@ -130,6 +132,7 @@ module dac_channel_tb;
   logic test_now = 1'b0;
   logic test_before = 1'b0;
 
+  // codes leave in offset binary, y + 128
   function automatic logic [7:0] scale_code(int value, int scale);
     int result;
     if (scale == 0) begin
@@ -143,6 +146,7 @@ module dac_channel_tb;
     if (result < -128) begin
       result = -128;
     end
+    result = result + 128;
     return result[7:0];
   endfunction
 
@@ -166,15 +170,15 @@ module dac_channel_tb;
     word_block = -1;
     word_index = 0;
     staged_block = -1;
-    staged_word = '0;
-    model_word = '0;
+    staged_word = IDLE_WORD;
+    model_word = IDLE_WORD;
     model_block = -1;
     flushing = 1'b0;
     for (int i = 0; i < 64; i++) begin
       tail[i] = 0;
     end
     for (int q = 0; q < 124; q++) begin
-      previous_word[q] = '0;
+      previous_word[q] = IDLE_CODE;
     end
     for (int p = 0; p < 4; p++) begin
       active_offset[p] = '0;
@@ -230,7 +234,7 @@ module dac_channel_tb;
       staged_index = word_index;
     end else begin
       for (int q = 0; q < 124; q++) begin
-        undelayed[q] = '0;
+        undelayed[q] = IDLE_CODE;
       end
       staged_block = -1;
     end
@@ -391,7 +395,7 @@ module dac_channel_tb;
     end
     if (first_forward_pending && dac_clk_now === 1'b1 && forward_known) begin
       first_forward_pending = 1'b0;
-      if (dac_data_now !== '0) begin
+      if (dac_data_now !== IDLE_WORD) begin
         fail("dac_data not idle at the first forwarded edge after the hold");
       end
     end

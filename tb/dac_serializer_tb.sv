@@ -4,7 +4,7 @@ module dac_serializer_tb;
 
   import dac_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4453_0002;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
@@ -12,6 +12,8 @@ module dac_serializer_tb;
   localparam logic [7:0] ADDRESS_CHANNEL = 8'h10;
   localparam logic [31:0] CHANNEL_DEFAULT = 32'h0000_0008;
   localparam int NEVER = 32'h3fff_ffff;
+  localparam logic [7:0] IDLE_CODE = 8'h80;
+  localparam logic [991:0] IDLE_WORD = {124{IDLE_CODE}};
   localparam int CASE_CYCLES_MAX = 16384;
   localparam int CASE_SLOTS_MAX = 4096;
   localparam int CASE_BLOCKS_MAX = 256;
@@ -279,7 +281,7 @@ module dac_serializer_tb;
     endcase
   endfunction
 
-  // number formats
+  // number formats, codes in offset binary (y + 128)
   function automatic logic [7:0] scale_code(int value, int scale);
     int result;
     if (scale == 0) begin
@@ -293,6 +295,7 @@ module dac_serializer_tb;
     if (result < -128) begin
       result = -128;
     end
+    result = result + 128;
     return result[7:0];
   endfunction
 
@@ -389,13 +392,13 @@ module dac_serializer_tb;
         tail[c][i] = 0;
       end
       for (int q = 0; q < 124; q++) begin
-        previous_word[c][q] = '0;
+        previous_word[c][q] = IDLE_CODE;
       end
       for (int p = 0; p < 4; p++) begin
         active_offset[c][p] = '0;
       end
-      staged_word[c] = '0;
-      model_word[c] = '0;
+      staged_word[c] = IDLE_WORD;
+      model_word[c] = IDLE_WORD;
     end
   endtask
 
@@ -521,7 +524,7 @@ module dac_serializer_tb;
     end else begin
       for (int c = 0; c < 4; c++) begin
         for (int q = 0; q < 124; q++) begin
-          undelayed[c][q] = '0;
+          undelayed[c][q] = IDLE_CODE;
         end
       end
       staged_block = -1;
@@ -839,7 +842,7 @@ module dac_serializer_tb;
     for (int c = 0; c < 4; c++) begin
       if (first_forward_pending[c] && dac_clk_now[c] === 1'b1 && dac_clk_before[c] === 1'b0 && !test_now) begin
         first_forward_pending[c] = 1'b0;
-        if (dac_data[c] !== '0) begin
+        if (dac_data[c] !== IDLE_WORD) begin
           fail($sformatf("dac%0d_data not idle at the first forwarded edge after the hold", c));
         end
       end

@@ -1,17 +1,17 @@
 {
   "top": "dac_channel",
   "files": [
-    "build/eco/rtl/dac_pkg.sv",
-    "build/eco/rtl/clock_mux.sv",
-    "build/eco/rtl/channel_input.sv",
-    "build/eco/rtl/read_rotator.sv",
-    "build/eco/rtl/overlap_add.sv",
-    "build/eco/rtl/sample_scaler.sv",
-    "build/eco/rtl/skew_delay_line.sv",
-    "build/eco/rtl/gearbox.sv",
-    "build/eco/rtl/word_clock.sv",
-    "build/eco/rtl/word_register.sv",
-    "build/eco/rtl/dac_channel.sv"
+    "build/release/1.2/rtl/dac_pkg.sv",
+    "build/release/1.2/rtl/clock_mux.sv",
+    "build/release/1.2/rtl/channel_input.sv",
+    "build/release/1.2/rtl/read_rotator.sv",
+    "build/release/1.2/rtl/overlap_add.sv",
+    "build/release/1.2/rtl/sample_scaler.sv",
+    "build/release/1.2/rtl/skew_delay_line.sv",
+    "build/release/1.2/rtl/gearbox.sv",
+    "build/release/1.2/rtl/word_clock.sv",
+    "build/release/1.2/rtl/word_register.sv",
+    "build/release/1.2/rtl/dac_channel.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,7 +29,7 @@
   "bench": {
     "top": "dac_channel_tb",
     "files": [
-      "build/eco/tb/dac_channel_tb.sv"
+      "build/release/1.2/tb/dac_channel_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -42,7 +42,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/model/dac_model.py",
+  "model": "build/release/1.2/model/dac_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -1,26 +1,26 @@
 {
   "top": "dac_serializer",
   "files": [
-    "build/eco/rtl/dac_pkg.sv",
-    "build/eco/rtl/clock_mux.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/sram_bank.sv",
-    "build/eco/rtl/clock_generator.sv",
-    "build/eco/rtl/input_port.sv",
-    "build/eco/rtl/write_rotator.sv",
-    "build/eco/rtl/corner_turn.sv",
-    "build/eco/rtl/axi_regfile.sv",
-    "build/eco/rtl/config_shadow.sv",
-    "build/eco/rtl/channel_input.sv",
-    "build/eco/rtl/read_rotator.sv",
-    "build/eco/rtl/overlap_add.sv",
-    "build/eco/rtl/sample_scaler.sv",
-    "build/eco/rtl/skew_delay_line.sv",
-    "build/eco/rtl/gearbox.sv",
-    "build/eco/rtl/word_clock.sv",
-    "build/eco/rtl/word_register.sv",
-    "build/eco/rtl/dac_channel.sv",
-    "build/eco/rtl/dac_serializer.sv"
+    "build/release/1.1/rtl/dac_pkg.sv",
+    "build/release/1.1/rtl/clock_mux.sv",
+    "build/release/1.1/rtl/reset_sync.sv",
+    "build/release/1.1/rtl/sram_bank.sv",
+    "build/release/1.1/rtl/clock_generator.sv",
+    "build/release/1.1/rtl/input_port.sv",
+    "build/release/1.1/rtl/write_rotator.sv",
+    "build/release/1.1/rtl/corner_turn.sv",
+    "build/release/1.1/rtl/axi_regfile.sv",
+    "build/release/1.1/rtl/config_shadow.sv",
+    "build/release/1.1/rtl/channel_input.sv",
+    "build/release/1.1/rtl/read_rotator.sv",
+    "build/release/1.1/rtl/overlap_add.sv",
+    "build/release/1.1/rtl/sample_scaler.sv",
+    "build/release/1.1/rtl/skew_delay_line.sv",
+    "build/release/1.1/rtl/gearbox.sv",
+    "build/release/1.1/rtl/word_clock.sv",
+    "build/release/1.1/rtl/word_register.sv",
+    "build/release/1.1/rtl/dac_channel.sv",
+    "build/release/1.1/rtl/dac_serializer.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,11 +50,11 @@
   "bench": {
     "top": "dac_serializer_tb",
     "files": [
-      "build/eco/tb/dac_serializer_tb.sv"
+      "build/release/1.1/tb/dac_serializer_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/tests/cases"
+      "build/release/1.1/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -71,7 +71,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/model/dac_model.py",
+  "model": "build/release/1.1/model/dac_model.py",
   "macros": [
     "fakeram7_64x256",
     "dac_channel"
