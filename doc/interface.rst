@@ -77,7 +77,7 @@ Top ports
      - out
      - 1, 2
      - cfg_clk
-     - write response, always OKAY (00)
+     - write response, OKAY (00) or SLVERR (10) (Registers)
    * - ``axi_bready``
      - in
      - 1
@@ -97,7 +97,7 @@ Top ports
      - out
      - 1, 32, 2
      - cfg_clk
-     - read data, always OKAY (00)
+     - read data and response, OKAY (00) or SLVERR (10) (Registers)
    * - ``axi_rready``
      - in
      - 1
@@ -391,7 +391,7 @@ address reaches the register of the word that contains it (0x05 is CONTROL).
      -
      - 15:0
      - revision
-     - 0x0002
+     - 0x0003
    * - 0x04
      - CONTROL
      - WO
@@ -430,11 +430,25 @@ address reaches the register of the word that contains it (0x05 is CONTROL).
      - 0
 
 Software identifies the block by bits 31:16 of ID alone. The revision in bits
-15:0 is 1 for release 1.1, whose DAC codes are two's complement, and 2 for
-release 1.2, whose DAC codes are offset binary (Sample formats).
+15:0 tells the releases apart:
 
-Bits not listed read as 0 and ignore writes. Unmapped addresses read 0 and
-ignore writes, and every response is OKAY. For CHANNEL registers, byte strobe
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - release
+     - seen at the ports
+   * - 1
+     - 1.1
+     - DAC codes in two's complement, every AXI response OKAY
+   * - 2
+     - 1.2
+     - DAC codes in offset binary (Sample formats), every AXI response OKAY
+   * - 3
+     - 1.3
+     - as revision 2, and SLVERR on unmapped addresses
+
+Bits not listed read as 0 and ignore writes. For CHANNEL registers, byte strobe
 0 writes SCALE, strobe 1 writes OFFSET0 and OFFSET1, and strobe 2 writes
 OFFSET2 and OFFSET3. CONTROL and STATUS act only when strobe 0 is set.
 
@@ -443,6 +457,26 @@ SCALE goes to ``cfg_scale`` and OFFSETp to ``cfg_offset`` bits 4p+3 to 4p. An
 offset written above ``DELAY_DEPTH``-1 is stored as ``DELAY_DEPTH``-1 and
 reads back as such. At the depth of 6 the offsets run from 0 to 5, and a
 written 12 is stored and read back as 5.
+
+Responses
+---------
+
+The register map ends at 0x1F. An access whose byte address is 0x20 to 0xFF
+(any of address bits 7 to 5 set) is unmapped, and its response is SLVERR
+(``2'b10``) on ``axi_rresp`` or ``axi_bresp``. An unmapped read returns 0 on
+``axi_rdata``, and an unmapped write changes no register, whatever its
+strobes. Every access to 0x00 to 0x1F responds OKAY (``2'b00``), the
+write-only CONTROL and read-only ID and PARAMS included, as in release 1.2.
+Bit 0 of both responses is always 0.
+
+The response code is loaded at the address handshake edge, together with
+``axi_rdata`` or with the register write, into a register of its channel,
+and reaches the port ANDed with the channel's valid output. It therefore
+rises with ``axi_rvalid`` or ``axi_bvalid``, stays steady until the response
+is taken, and reads OKAY (``2'b00``) in every cycle in which the valid
+output is low, during and after a reset included. The two code registers
+have no reset, so their content is unknown from power-up until the first
+transfer of each channel, but that content never reaches the ports.
 
 Handshake
 ---------
@@ -454,9 +488,13 @@ cycle in the next cycle. The register is written at that handshake edge, and
 ``axi_bvalid`` rises with it and holds until ``axi_bready``. Reads work the
 same way with ``axi_arready``, and ``axi_rvalid`` with ``axi_rdata`` rises at
 the address handshake edge and holds until ``axi_rready``. The read data is
-the register's value in the cycle of the handshake. Reads and writes are
-independent of each other. Every output is driven from a flop, and the ready
-and valid outputs are gated low during a cfg reset (Resets).
+the register's value in the cycle of the handshake, and the response code is
+set by the address of that handshake (Responses). Reads and writes are
+independent of each other. A new address handshake is taken only while no
+response of its channel is pending. Every output but bit 0 of ``axi_rresp``
+and ``axi_bresp``, which is tied low, is driven from a flop, and the ready
+and valid outputs, and with them bit 1 of the response codes, are gated low
+during a cfg reset (Resets).
 
 Configuration and status timing
 -------------------------------
@@ -593,6 +631,10 @@ Requests that meet
      - the read returns the value before the write, and the write takes effect
    * - AXI read and write of different registers
      - independent, order free
+   * - AXI read of an unmapped address and write of a mapped one, or the
+       reverse, in one cycle
+     - each channel answers by its own address, SLVERR on the unmapped one
+       and OKAY with the usual effect on the other
    * - write address and write data presented in either order
      - the slave waits for both, order free
    * - write 1 to a STATUS bit on the edge at which a new event sets it

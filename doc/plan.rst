@@ -1479,14 +1479,13 @@ at the pins is unchanged.
 Sources and build
 -----------------
 
-``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and the layout flow stay as
-in release 1.1, so that make still rebuilds the routed databases of release
-1.1 from committed files. The change is held as patches in ``eco/``, one
-for the RTL and one for the model and the benches. Make copies ``rtl/``,
-``tb/``, ``model/`` and ``tests/cases/`` to ``build/eco``, applies the
-patches there and regenerates the test cases of the copy from the patched
-model. The synthesis, benches and sign-off of release 1.2 read the copy,
-whose benches and cases expect offset binary codes and the new ID.
+Release 1.2 is built from its own copy of the sources in
+``build/release/1.2``, which make derives from ``rtl/``, ``tb/`` and
+``model/`` of release 1.3 by a reverse patch (Engineering change 1.3,
+Sources and build). The layout flow is that of release 1.1, so that make
+still rebuilds the routed databases of release 1.1 from committed files.
+The synthesis, benches and sign-off of release 1.2 read the copy, whose
+benches and cases expect offset binary codes and ID revision 2.
 
 Procedure
 ---------
@@ -1748,3 +1747,209 @@ its net ``spare_<region>_tie_net`` is marked dont_touch as well.
 
 In the partition the spare cells take about 0.05% of the planned core of
 9,390 um2 (Floorplan).
+
+Engineering change 1.3
+======================
+
+Release 1.3 changes the top alone, in two ways that are seen at the AXI
+ports: an access above the register map responds SLVERR, and the ID reads
+revision 3 (Registers and Responses in the interface specification). The
+base layers of release 1.2 are taken as taped out, so the change is made in
+the metal layers alone, with the spare cells that release 1.2 placed (Spare
+cells). The partition does not change, and the top reads its release 1.2
+layout and views as they are.
+
+Changes in the logic
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where it is made
+     - cones that change
+   * - SLVERR on a read of 0x20 to 0xFF
+     - ``axi_regfile``, a new register ``read_error`` loaded with the OR of
+       address bits 7 to 5 at each read handshake
+     - the new register, and ``axi_rresp`` bit 1, which release 1.2 ties
+       low
+   * - SLVERR on a write of 0x20 to 0xFF
+     - ``axi_regfile``, a new register ``write_error``, loaded in the same
+       way at each write handshake
+     - the new register, and ``axi_bresp`` bit 1
+   * - ID reads 0x4453_0003
+     - ``axi_regfile``, the ID constant at the read multiplexer
+     - bit 0 of the ``axi_rdata`` register
+
+The two response registers have no reset, because the spare flop (SDFHx1)
+has none. Each code reaches its port ANDed with its channel's valid
+output, so it reads OKAY in every cycle in which valid is low, during and
+after a reset included, and no output is unknown after reset. A code gated
+by the pending-response flag alone would show X while a power-up reset holds
+clk_cfg, because that flag clears only at a clock edge, and would keep a
+stale SLVERR through a cfg reset. The valid outputs are gated by the reset
+as it arrives, so the code is defined from the first instant of a reset.
+Each register is a spare flop whose D is the load enable's multiplexer,
+``D = en·d + ~en·q``, with ``en`` the handshake of its channel and ``d``
+the OR of address bits 7 to 5. Read data, strobes and the register
+contents do not change, and neither do the ready and valid outputs. In
+releases 1.1 and 1.2 every address decode compares all six word address
+bits, so an unmapped read returns 0 and an unmapped write changes nothing
+there too; only the response code is new.
+
+The new paths are ordinary single-cycle paths on clk_cfg (1,778 ps), and
+each half has its own budget. Into a response register, from the address
+and valid ports: 1,778 ps less 900 ps of input delay and 53 ps of setup
+uncertainty leaves 825 ps for the port buffer, the decode, the multiplexer
+and the flop's setup, less the difference between the register's clock
+latency and that of ``cfg_clk`` at its port, against which the input delay
+counts. Out of a response register to ``axi_rresp[1]`` or ``axi_bresp[1]``:
+the same 825 ps, against the ``cfg_clk`` port as well, for the register's
+clock latency beyond that of the port, its clock-to-output delay, the NOR2x1,
+the port buffer and the wire. In the trial build of run r24 the slow-corner setup slack was
+369 ps into the read response register and 535 ps into the write response
+register, and 687 ps and 496 ps at ``axi_rresp[1]`` and ``axi_bresp[1]``,
+with the write register in the ``regfile`` cluster 200 um from its ports.
+The paths need no exception, and the constraints do not change.
+
+Spare cells used
+----------------
+
+The change takes 14 spare cells: two SDFHx1 for the response registers and
+12 gates for their multiplexers, the address decode, the two gated codes and
+the new ID bit. Each cluster holds one SDFHx1, so one register at least
+stands in a second cluster. The ``regfile`` cluster lies at the centre of
+the register file's cells, about 200 um east of the AXI ports on the west
+edge, because the register file's outputs run east to the partitions. The
+``input`` cluster lies on the west strip beside the shaper input registers
+and about 15 um from the AXI ports. The map puts the read response register
+and most of its logic there, next to the ports that it reads and drives, and
+the write response register with its decode and the new ID bit, beside the
+read data register, in the ``regfile`` cluster. ``eco/spare_map.txt`` gives
+each cell's cluster and the mean distance to what it connects to, the total
+length of the change's wires and what remains in each cluster.
+
+Sources and build
+-----------------
+
+``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` hold the sources of the
+newest release, 1.3. The sources of the earlier releases are made by
+reverse patches in ``eco/``: ``release_1.2.patch`` turns 1.3 into 1.2, and
+``release_1.1.patch`` turns 1.2 into 1.1. Make copies the sources to
+``build/release/1.2`` and ``build/release/1.1``, applies the patches in
+turn and regenerates each copy's test cases from its own model. Each
+release is built from its copy by one make target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sources
+     - built by
+     - result
+   * - 1.1
+     - ``build/release/1.1``
+     - the layout flow, both levels
+     - routed databases equal to run r17's (final DEF SHA-256 and route
+       report, ``eco/release_1.1.txt``)
+   * - 1.2
+     - ``build/release/1.2``
+     - the functional ECO on release 1.1 (Engineering change 1.2)
+     - routed databases equal to run r22's (``eco/release_1.2.txt``)
+   * - 1.3
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``
+     - the metal-only ECO on the top of release 1.2
+     - the top's routed database in ``build/dac_serializer/metal``
+
+The reverse patches hold only ``rtl/``, ``tb/`` and ``model/``; the test
+cases of each copy are written by its model.
+
+Metal-only procedure
+--------------------
+
+The ECO is a chain of make stages from the top's routed database of release
+1.2 to a routed database, GDS, extracted parasitics and views in
+``build/dac_serializer/metal``:
+
+#. Make rebuilds release 1.2 as above. Its final DEF must have the SHA-256
+   of run r22's, kept in ``eco/release_1.2.txt``.
+#. The RTL of release 1.3 is synthesised with the top's script and inputs,
+   the release 1.2 partition views included.
+#. The synthesised netlist of release 1.3 is compared with the routed
+   netlist of release 1.2 on 4,096 random values of registers, macros,
+   input ports and ties, as in release 1.2. Registers and output ports that
+   the routed netlist lacks, and endpoints whose values differ, are the
+   changed cones; they must be exactly those of ``eco/expected.txt``. Each
+   cone is taken from the new netlist down to nets that a gate of the
+   routed layout already gives, in either polarity.
+#. The cones' gates are mapped again by synthesis onto the spare cell
+   kinds alone (a Liberty that holds only them), and each new register
+   becomes a spare SDFHx1. A script assigns every mapped cell to a free
+   spare cell of its kind, nearest first to the pins that it connects, and
+   writes the assignment to ``eco/spare_map.txt``, which is committed: each
+   line names the spare cell, its cluster, the function it takes, its input
+   nets and its load, with the distance from the cluster to them. The stage
+   fails if the file in the repository differs from what the script
+   derives, so the committed map is the one that is built.
+#. The stage connects the named spares: their inputs leave the cluster's
+   tie net for the mapped nets, their outputs get nets of their own, and the
+   changed endpoints (the read data register's D pin, the port buffers of
+   ``axi_rresp[1]`` and ``axi_bresp[1]``, which release 1.2 drives from a
+   tie cell) move to the new nets. No cell is added, removed, moved or
+   resized, and the stage fails if one has. A gate of release 1.2 whose
+   output no longer reaches a load stays in place with its output open.
+   Spare cells and their tie nets are dont_touch, so that no repair uses
+   them; the stage lifts the mark for each edit and sets it again.
+#. A spare flop's clock pin is joined to the clk_cfg leaf net whose driver
+   is nearest to it, among the leaves that clock the register file. The
+   leaf's other sinks keep their places and the extra pin adds a few
+   femtofarads, so the clock checks and sign-off's clock and slack checks
+   judge the result. Its scan enable and scan input stay on the tie net, so
+   it is a non-scan register (Scan of release 1.3).
+#. The nets whose pins changed lose their wires and are routed again by
+   incremental global routing and detailed routing, on the wires and vias
+   alone, with the flow's layer range (M2 to M7 for signals) and its
+   global-route adjustments, which keep the reserved third of M7 free.
+   Where a new path misses setup or hold, spare buffers and inverters,
+   rerouting on another layer and a different spare cluster are the only
+   means.
+#. The stage writes the final DEF, netlist, reports, GDS, parasitics and the
+   top's views.
+
+The figures of each step are in the stage's reports: ``patch.txt`` (changed
+endpoints and their sources), ``spare_map.txt`` (the assignment, and what
+remains of each cluster) and ``metal_changes.txt`` (every pin that changed
+its net), ``metal_start.report.txt`` and ``metal.report.txt`` (timing,
+cells and utilization before and after).
+
+Scan of release 1.3
+-------------------
+
+The two response registers are left out of scan. Stitching them into a
+chain in metal would lengthen one of the top's eight chains and change the
+scan order that the test patterns follow, for two bits beside the 4,480
+scan flops at the top. In shift mode their clock runs from ``scan_clk``
+like every clk_cfg register, so they load unknown values, and the patterns
+must treat them as unknown sources and mask ``axi_rresp[1]`` and
+``axi_bresp[1]``. The stuck-at faults of the 14 spare cells (the two
+registers, the decode, the multiplexers, the gated codes and the new ID
+gates) are observed by no scan flop, since their loads are the two
+registers and the ports, and the read data register's D pin, which
+capture sees through the new NAND2x1 alone. The release 1.2 patterns no
+longer fit: read data bit 0 captures 1 where release 1.2 captured 0 after a
+read handshake of address 0, so the patterns are made again on the release
+1.3 netlist (integration notes).
+
+Sign-off of release 1.3
+-----------------------
+
+The top's configuration of release 1.3 is ``signoff/dac_serializer_metal.toml``
+(``dac_serializer-metal``), with the top's limits unchanged. Its
+[frozen] table starts from the routed top of release 1.2 and keeps the
+ports, pin shapes, pin order, outline, placement, base layers (every cell,
+fill included, in its place) and the clock tree. The only ``except`` entry
+names the spare flops, which join the clk_cfg tree as new sinks. Equivalence
+compares the final netlist with the resynthesised netlist of release 1.3,
+and the RTL checks and benches run on ``rtl/`` and ``tb/``. The partition is
+signed off by its release 1.2 configuration (``dac_channel-eco``) on the
+unchanged layout.
