@@ -43,3 +43,6 @@ equivalence: $(BUILD)/$(EQUIVALENCE_STAGE).odb
 	  "budget_wall_s: 1200" \
 	  "report_json: report.json" > $(EQUIVALENCE)/job.yaml
 	cd -P $(EQUIVALENCE) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# the changed cones of a metal-only change, mapped by synthesis onto the spare cells' kinds alone
+ECO_MAP_CMD = gatesyn tools/eco_map.tcl
