@@ -67,6 +67,7 @@
       "+test=reset_both",
       "+test=resync",
       "+test=axi",
+      "+test=responses",
       "+test=dividers"
     ]
   },

@@ -283,7 +283,7 @@ index 69feb22..be89d73 100644
        end
      end
 diff --git a/tb/dac_serializer_tb.sv b/tb/dac_serializer_tb.sv
-index 3d98109..e45d5ab 100644
+index 26d950c..e45d5ab 100644
 --- a/tb/dac_serializer_tb.sv
 +++ b/tb/dac_serializer_tb.sv
 @@ -4,7 +4,7 @@ module dac_serializer_tb;
@@ -360,7 +360,7 @@ index 3d98109..e45d5ab 100644
      int block;
      int split;
      int file;
--    directory = {"tests/cases/", name};
+-    directory = {"build/release/1.2/tests/cases/", name};
 +    directory = {"build/release/1.1/tests/cases/", name};
      file = $fopen({directory, "/meta.txt"}, "r");
      if (file == 0) begin

@@ -1,7 +1,6 @@
-# the sources of the earlier releases: rtl/, tb/ and model/ hold release 1.2, whose copy is
-# plain, and a reverse patch takes a copy back to release 1.1; each copy writes its test cases
-# with its own model
-RELEASE_PATCHES := eco/release_1.1.patch
+# the sources of the earlier releases: rtl/, tb/ and model/ hold release 1.3, and a reverse patch
+# takes a copy back one release; each copy writes its test cases with its own model
+RELEASE_PATCHES := eco/release_1.2.patch eco/release_1.1.patch
 RELEASE_COPIED := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
 RELEASE_SOURCES := $(foreach release,1.1 1.2,$(addprefix $(RELEASE_ROOT)/$(release)/,$(RTL_NAMES) \
   tb/dac_channel_tb.sv tb/dac_serializer_tb.sv model/dac_model.py))
@@ -20,7 +19,7 @@ $(RELEASE_ROOT)/source.sum: $(RELEASE_PATCHES) $(RELEASE_COPIED) FORCE
 	  for release in 1.2 1.1; do \
 	    copy=$(RELEASE_ROOT)/$$release; \
 	    mkdir -p $$copy/tests && cp -r $$newer/rtl $$newer/tb $$newer/model $$copy/ && cp -r tests/cases $$copy/tests/ && \
-	    { [ $$release = 1.2 ] || patch -s -d $$copy -p1 --no-backup-if-mismatch < eco/release_$$release.patch; } && \
+	    patch -s -d $$copy -p1 --no-backup-if-mismatch < eco/release_$$release.patch && \
 	    (cd $$copy && $(PYTHON) model/gen_cases.py > gen_cases.log) || exit 1; \
 	    newer=$$copy; \
 	  done; \

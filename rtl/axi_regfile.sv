@@ -27,7 +27,7 @@ module axi_regfile
   output logic              resync_pulse
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4453_0002;
+  localparam logic [31:0] ID_VALUE = 32'h4453_0003;
   localparam logic [4:0] DEPTH_VALUE = 5'(DELAY_DEPTH);
   localparam logic [3:0] OFFSET_LIMIT = 4'(DELAY_DEPTH - 1);
   localparam logic [3:0] SCALE_DEFAULT = 4'd8;
@@ -52,6 +52,10 @@ module axi_regfile
   logic        read_accept;
   logic [5:0]  write_word;
   logic [5:0]  read_word;
+  logic        write_unmapped;
+  logic        read_unmapped;
+  logic        write_error;
+  logic        read_error;
 
   function automatic logic [3:0] clamp_offset(input logic [3:0] value);
     return (value > OFFSET_LIMIT) ? OFFSET_LIMIT : value;
@@ -66,12 +70,14 @@ module axi_regfile
   assign axi_rvalid = read_response && active;
   assign resync_pulse = resync_written && active;
 
-  assign axi_bresp = 2'b00;
-  assign axi_rresp = 2'b00;
+  assign axi_bresp = {write_error && axi_bvalid, 1'b0};
+  assign axi_rresp = {read_error && axi_rvalid, 1'b0};
   assign axi_rdata = read_data;
 
   assign write_word = axi_awaddr[7:2];
   assign read_word = axi_araddr[7:2];
+  assign write_unmapped = |axi_awaddr[7:5];
+  assign read_unmapped = |axi_araddr[7:5];
   assign write_accept = axi_awvalid && axi_wvalid && axi_awready;
   assign read_accept = axi_arvalid && axi_arready;
 
@@ -87,6 +93,20 @@ module axi_regfile
       end else if (axi_bvalid && axi_bready) begin
         write_response <= 1'b0;
       end
+    end
+  end
+
+  // response codes, SLVERR above the register map; the spare flops that carry them in the layout
+  // have no reset, so a code reaches its port only with its valid
+  always_ff @(posedge clk) begin
+    if (write_accept) begin
+      write_error <= write_unmapped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_accept) begin
+      read_error <= read_unmapped;
     end
   end
 
