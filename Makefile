@@ -229,12 +229,32 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
 
-# release 1.2: both levels of release 1.1 built by the flow, changed by the engineering change,
-# signed off by the change's own configurations and put through the own checks; every step
-# runs, and the target fails unless each sign-off ends in SIGNOFF PASS and every own check passes
+# release 1.3: both levels of release 1.1 built by the flow, changed by engineering change 1.2,
+# and the top changed again in the metal layers; the partition's release 1.2 configuration and
+# the top's metal configuration sign it off, and the own checks follow. Every step runs, and the
+# target fails unless each sign-off ends in SIGNOFF PASS and every own check passes
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-base
+RELEASE_CONFIGURATIONS := $(PARTITION)_eco $(TOP)_metal
+.PHONY: signoff signoff-eco signoff-base
 signoff:
+	$(MAKE) LEVEL=$(PARTITION) finish views
+	$(MAKE) LEVEL=$(TOP) finish
+	$(MAKE) LEVEL=$(PARTITION) eco
+	$(MAKE) LEVEL=$(TOP) eco
+	$(MAKE) LEVEL=$(TOP) metal
+	$(MAKE) metal-handoff
+	@failed=0; \
+	for configuration in $(RELEASE_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$configuration.log 2>&1; \
+	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$configuration.log | tail -1); \
+	  echo "$$configuration: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	$(MAKE) --no-print-directory metal-checks || failed=1; \
+	test $$failed = 0
+
+# release 1.2 alone, as its own configurations sign it off
+signoff-eco:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	$(MAKE) LEVEL=$(TOP) finish
 	$(MAKE) LEVEL=$(PARTITION) eco
@@ -282,7 +302,7 @@ proofs:
 	sh tests/proofs/prove.sh $(abspath $(BUILD_ROOT))/proofs
 
 # continuous integration and the project's own checks
-include mk/release.mk mk/ci.mk mk/checks.mk mk/handoff.mk mk/eco.mk
+include mk/release.mk mk/ci.mk mk/checks.mk mk/handoff.mk mk/eco.mk mk/metal.mk
 
 # a script of one's own in the level's environment, for reading a database: make query QUERY=file.tcl
 .PHONY: query

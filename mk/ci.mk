@@ -4,7 +4,7 @@ CI_CORES := 4
 CI_JOBS ?= 3
 PYTHON ?= python3
 
-CI_PARTS := ci-flow ci-release-sources ci-signoff-top ci-signoff-partition ci-signoff-eco-partition ci-signoff-eco-top \
+CI_PARTS := ci-flow ci-release-sources ci-signoff-top ci-signoff-partition ci-signoff-eco-partition ci-signoff-eco-top ci-signoff-metal-top \
             ci-equivalence ci-early-partition ci-floorplan-partition ci-flow-top ci-early-top ci-floorplan-top \
             check-floorplan-selftest
 
@@ -44,6 +44,7 @@ $(eval $(call ci_part,ci-signoff-partition,ci-release-sources))
 $(eval $(call ci_part,ci-signoff-top,ci-release-sources))
 $(eval $(call ci_part,ci-signoff-eco-partition,ci-release-sources))
 $(eval $(call ci_part,ci-signoff-eco-top,ci-release-sources))
+$(eval $(call ci_part,ci-signoff-metal-top,))
 $(eval $(call ci_part,ci-flow,))
 $(eval $(call ci_part,ci-equivalence,ci-flow))
 $(eval $(call ci_part,ci-early-partition,ci-flow))
@@ -53,12 +54,12 @@ $(eval $(call ci_part,ci-early-top,ci-flow-top))
 $(eval $(call ci_part,ci-floorplan-top,ci-flow-top))
 $(eval $(call ci_part,check-floorplan-selftest,ci-flow-top))
 
-# the sources of releases 1.1 and 1.2, copied from rtl/ and patched back to 1.1
+# the sources of releases 1.1 and 1.2, made from rtl/ by the reverse patches
 ci-release-sources-steps:
 	$(MAKE) release-sources
 
-# sources, testbenches, coverage and mutants of releases 1.1 and 1.2 at both levels; open rows
-# of the pending lists pass
+# sources, testbenches, coverage and mutants: release 1.1 and 1.2 at both levels, and the top
+# of release 1.3, whose partition is that of 1.2; open rows of the pending lists pass
 ci-signoff-partition-steps:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
 
@@ -70,6 +71,9 @@ ci-signoff-eco-partition-steps:
 
 ci-signoff-eco-top-steps:
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_eco_bench -j $(CI_CORES)
+
+ci-signoff-metal-top-steps:
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_metal_bench -j $(CI_CORES)
 
 # the partition from an empty build through global placement and the scan stitch
 ci-flow-steps:

@@ -1,5 +1,5 @@
-# engineering change 1.2 on the routed release 1.1 layouts, from a copy of the sources of
-# release 1.2 (mk/release.mk)
+# engineering change 1.2 on the routed release 1.1 layouts, from the sources of release 1.2,
+# which make derives from rtl/ by a reverse patch (mk/release.mk)
 ECO_SOURCE := $(RELEASE_ROOT)/1.2
 
 .PHONY: eco-source
@@ -127,12 +127,19 @@ eco-checks: eco-source
 	$(MAKE) --no-print-directory $(ECO_LEVELS) CHECKS_ROOT=$(BUILD_ROOT)/eco/checks SIM_RTL_FILES="$(ECO_RTL)" \
 	  TOP_BENCH=$(ECO_SOURCE)/tb/dac_serializer_tb.sv checks
 
-# the expectations above, against a copy that is one cone and one spare cell short
+# the expectations above, against a copy that is one cone and one spare cell short, and the
+# metal change's map against a copy with two spare cells swapped
 .PHONY: eco-expected-selftest
 eco-expected-selftest:
 	@$(EXPECT_FAILURE) $(BUILD_ROOT)/eco/selftest/cones.txt "eco: $(PARTITION) changed differs" \
 	  scripts/eco_expected.sh $(PARTITION) changed tests/cases/checks/eco/expected_bad.txt $(BUILD_ROOT)/$(PARTITION)/eco/patch.txt
 	@$(EXPECT_FAILURE) $(BUILD_ROOT)/eco/selftest/spares.txt "eco: $(TOP) spare cells added differs" \
 	  scripts/eco_expected.sh $(TOP) "spare cells added" tests/cases/checks/eco/expected_bad.txt $(BUILD_ROOT)/$(TOP)/eco/eco_changes.txt
+	@$(EXPECT_FAILURE) $(BUILD_ROOT)/eco/selftest/metal.txt "eco: $(TOP) metal changed differs" \
+	  scripts/eco_expected.sh $(TOP) "metal changed" tests/cases/checks/eco/expected_bad.txt $(METAL_BUILD)/patch.txt
+	@$(EXPECT_FAILURE) $(BUILD_ROOT)/eco/selftest/map.txt "differs from the map that the script derives" \
+	  $(MAKE) --no-print-directory LEVEL=$(TOP) METAL_MAP=tests/cases/checks/eco/spare_map_bad.txt metal-map
 	@scripts/eco_expected.sh $(PARTITION) changed eco/expected.txt $(BUILD_ROOT)/$(PARTITION)/eco/patch.txt
 	@scripts/eco_expected.sh $(TOP) "spare cells added" eco/expected.txt $(BUILD_ROOT)/$(TOP)/eco/eco_changes.txt
+	@scripts/eco_expected.sh $(TOP) "metal changed" eco/expected.txt $(METAL_BUILD)/patch.txt
+	@$(MAKE) --no-print-directory LEVEL=$(TOP) metal-map
