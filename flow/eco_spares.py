@@ -531,6 +531,28 @@ def assign(args):
                     current = length(chosen)
                     better = True
                     break
+    # a net of the change that spans more than the reach of a spare gate's drive gets a spare buffer
+    # beside its driver, which then drives the buffer alone
+    for unit in sorted(units, key=lambda unit: unit["name"]):
+        for pin, net in sorted(unit["pins"].items()):
+            if masters[unit["master"]]["pins"].get(pin) != "OUTPUT" and not (pin == "QN" and "register" in unit):
+                continue
+            spots = [chosen[other["name"]][2:4] for other in units if net in other["pins"].values()] + fixed.get(net, [])
+            span = max(x for x, y in spots) - min(x for x, y in spots) + max(y for x, y in spots) - min(y for x, y in spots)
+            if span <= args.buffer_um:
+                continue
+            x, y = chosen[unit["name"]][2:4]
+            candidates = free.get("BUFx2", [])
+            if not candidates:
+                raise SystemExit(f"eco_spares: no free spare BUFx2 left for {net}")
+            best = min(candidates, key=lambda c: (abs(c[2] - x) + abs(c[3] - y), c[0]))
+            candidates.remove(best)
+            unit["pins"][pin] = f"{net}_driver"
+            buffer = {"name": f"buffer_{net}", "master": "BUFx2" + args.suffix, "kind": "BUFx2",
+                      "pins": {"A": f"{net}_driver", "Y": net}}
+            units.append(buffer)
+            chosen[buffer["name"]] = (best[0], best[1], best[2], best[3], 0.0)
+            print(f"eco_spares: {net} spans {span:.1f} um, buffered by {best[0]}")
     wire = length(chosen, weighted=False)
 
     # nets of the map: layout nets by name, the module's own nets as new nets
@@ -605,6 +627,7 @@ def main():
     parser.add_argument("--suffix", default="_ASAP7_75t_L")
     parser.add_argument("--substitute-um", type=float, default=5.0)
     parser.add_argument("--critical-weight", type=float, default=10.0)
+    parser.add_argument("--buffer-um", type=float, default=100.0)
     args = parser.parse_args()
     if args.step == "cones":
         cones(args)

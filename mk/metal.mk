@@ -79,6 +79,8 @@ $(METAL_BUILD)/final.def: $(METAL_BUILD)/13_metal.odb flow/metal_finish.tcl
 	  || { tail -40 $(METAL_BUILD)/metal_finish.log; exit 1; }
 	cp $(BUILD_ROOT)/$(TOP)/eco/scan_chains.txt $(METAL_BUILD)/
 	@cat $(METAL_BUILD)/metal.report.txt
+	@! grep -q VIOLATED $(METAL_BUILD)/metal.limits.txt \
+	  || { cat $(METAL_BUILD)/metal.limits.txt; echo "metal: slew, capacitance or fanout over the flow's limits"; exit 1; }
 
 # the top's own rules read the final database under the name of the flow's last stage
 ifneq ($(BUILD),$(METAL_BUILD))
