@@ -229,6 +229,22 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
 
+# each release's layouts and hand-off views from committed files: 1.1 by the flow from its copy
+# of the sources, 1.2 by engineering change 1.2 on it, 1.3 by the metal-only change on 1.2
+.PHONY: release-1.1 release-1.2 release-1.3
+release-1.1:
+	$(MAKE) LEVEL=$(PARTITION) finish views
+	$(MAKE) LEVEL=$(TOP) finish handoff
+
+release-1.2: release-1.1
+	$(MAKE) LEVEL=$(PARTITION) eco
+	$(MAKE) LEVEL=$(TOP) eco
+	$(MAKE) eco-handoff
+
+release-1.3: release-1.2
+	$(MAKE) LEVEL=$(TOP) metal
+	$(MAKE) metal-handoff
+
 # release 1.3: both levels of release 1.1 built by the flow, changed by engineering change 1.2,
 # and the top changed again in the metal layers; the partition's release 1.2 configuration and
 # the top's metal configuration sign it off, and the own checks follow. Every step runs, and the
