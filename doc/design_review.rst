@@ -550,3 +550,147 @@ signoff`` of release 1.2 from a clean checkout) cover the responses.
      - The ECO's views live in ``build/dac_channel/eco/views``; the
        partition's LEF of release 1.2 is byte-equal to release 1.1's.
      - ``cmp`` of the LEFs (r20)
+
+Engineering change 1.3 review
+=============================
+
+The change of release 1.3 (Engineering change 1.3 in the specification, and
+Registers and Responses in the interface specification) was reviewed from
+the requirements, the changed sections and the plan alone, before the metal
+stage was run. Each row is a case that broke the text or the plan as it then
+stood, or a point that it left open. Run r24 (the stage's trial build with
+the sign-off's checks) and run r25 (``make signoff`` of release 1.3 from a
+clean checkout) cover the responses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - response
+     - covered by
+   * - M1
+     - The change needs two response registers, but each cluster holds one
+       SDFHx1, and the ``regfile`` cluster also has one AO22x1 and two
+       INVx2. The plan named neither the second cluster nor its distances.
+     - serious
+     - The map takes the read response register and most of its logic from
+       the ``input`` cluster beside the AXI ports, and the write response
+       register with the new ID bit from the ``regfile`` cluster. The
+       specification (Spare cells used) and ``eco/spare_map.txt`` give the
+       clusters, each cell's mean distance to its connections and the total
+       wire length.
+     - ``eco/spare_map.txt``; new path slack in r24 and r25
+   * - M2
+     - The timing text gave the new paths 1,778 ps for two halves that
+       each have 825 ps once 900 ps of port delay and 53 ps of uncertainty
+       are taken off.
+     - minor
+     - The specification budgets the input and output halves apart, both
+       against the ``cfg_clk`` port, and gives the trial build's slack.
+     - metal stage reports (r25): 422 and 538 ps into the registers, 517
+       and 521 ps at the ports
+   * - M3
+     - In the final netlist the two registers are spare flops with spare
+       names, so a match by name with the resynthesised netlist would fail.
+     - none
+     - The sign-off's equivalence and RTL checks pair renamed registers by
+       their function, and the spare flops keep the register's polarity (D
+       is the next state). Both checks pass with the unused spares present.
+     - sign-off ``equiv`` and ``rtl`` (r24, r25)
+   * - M4
+     - Test patterns of release 1.2 fail good parts of release 1.3: read data
+       bit 0 captures 1 after a read handshake of address 0, and the two
+       response bits come from registers outside scan.
+     - serious
+     - The patterns are made again on the release 1.3 netlist, with the two
+       registers as unknown sources and ``axi_rresp[1]`` and
+       ``axi_bresp[1]`` masked. The specification (Scan of release 1.3)
+       lists the 18 spare cells whose faults scan does not observe.
+     - integration notes (Release 1.3, Scan); not testable in the project,
+       which has no pattern generator
+   * - M5
+     - The "port buffers" of the response bits might not exist, since a
+       port driven by a constant gets no buffer.
+     - none
+     - Release 1.2 drives all four response bits through BUFx2 port
+       buffers from one TIELOx1. The change moves the input of the bit 1
+       buffers.
+     - ``metal_changes.txt`` (r24, r25)
+   * - M6
+     - With registers without reset, both response bits are unknown from
+       power-up until the first transfer, against the four-state check that
+       no control output is unknown after reset, and the text contradicted
+       itself on the code while valid is low.
+     - serious
+     - Each code reaches its port ANDed with its channel's pending flag, so
+       it is OKAY whenever no response is pending, after reset included. The
+       AND takes the NOR2x1 that an inverter would otherwise take. The text
+       now says so once.
+     - own check ``check-reset-x`` on ``rtl/`` (r25); top bench
+       ``responses`` run
+   * - M7
+     - Keeping release 1.3 in ``rtl/`` seemed to break the rule that the
+       frozen design's sources stay as they are, so that make rebuilds its
+       database.
+     - minor
+     - ``rtl/`` holds what ships, and each earlier release's sources are
+       made by a committed reverse patch in ``build/release``. Make builds
+       release 1.1 from its copy, and the start checks hold the rebuilt
+       layouts to r17 and r22 byte for byte. CI runs the flow of release 1.1
+       from its copy, and the benches of all three releases.
+     - start checks of ``make signoff`` (r25); ``bash .ci/run``
+   * - M8
+     - The behaviour of releases 1.1 and 1.2 above 0x1F was not stated; had
+       they aliased onto the map, the change would reach every write enable.
+     - minor
+     - Both decode all six word address bits: an unmapped read returns 0,
+       an unmapped write changes nothing and the response is OKAY. The
+       revision table now says so.
+     - changed cones (five endpoints, ``eco/expected.txt``, r24, r25)
+   * - M9
+     - "The nearest clock leaf" does not bound the spare flop's clock delay,
+       and the extra pin loads the leaf's other sinks.
+     - minor
+     - The spare flop joins a leaf that already clocks register file flops.
+       The sign-off's clock and slack checks and the own clock checks judge
+       the result, and the [frozen] table names the two flops.
+     - sign-off ``clocks``, ``slack``, ``frozen``; own clock checks (r25)
+   * - M10
+     - "Rerouting on a higher layer" had no bound, and the reserved third of
+       M7 is a setting of global routing that the DEF does not hold.
+     - minor
+     - The metal stage sets the flow's layer range and its global-route
+       adjustments before the incremental route.
+     - ``flow/metal.tcl``; sign-off ``routing`` (r25)
+   * - M11
+     - The spares and their tie nets are dont_touch, and the plan did not
+       say how the edit treats the marks.
+     - minor
+     - The stage lifts a mark for each edit and sets it again, so the used
+       spares stay dont_touch.
+     - ``flow/metal.tcl`` (r24)
+   * - M12
+     - No test was named for the new behaviour, so a load enable stuck at 1
+       would survive.
+     - minor
+     - The top bench's ``responses`` run sweeps unmapped addresses with
+       every strobe and reads every register back, alternates the codes on
+       each channel and on both, puts unmapped and mapped accesses on one
+       edge, holds responses while the address moves and while the other
+       channel transfers, and accesses at a cfg reset's release and with
+       responses pending at a reset. Every run checks OKAY in each cycle
+       with valid low. The bench fails on the release 1.2 RTL.
+     - top bench ``responses``, ``axi`` and ``reset_cfg`` runs; sign-off
+       ``mutants`` (r25)
+   * - M13
+     - "Every output is driven from a flop" was false for bit 0 of the
+       responses, and random values of ``scan_en`` in the comparison could
+       show scan paths as changes.
+     - minor
+     - The handshake text names the tied bit and the gated code. The
+       comparison holds ``scan_en`` at 0, and the sign-off's equivalence
+       check proves the final netlist.
+     - ``patch.txt`` (r24, r25)
