@@ -9,11 +9,143 @@ of the management bridge and the scan pins enter on the west edge. The four
 DAC buses, each with its forwarded word clock, leave on the east edge. No
 signal pin stands on the north or south edge. The ports and registers are
 specified in the interface specification, and the design in the
-specification. These notes describe release 1.2. Its figures are those of the
-layouts of run r20, which builds release 1.2 from a clean checkout, unless
-another run is named. Run r22, the release build of commit 05ce56c, made the
-same layouts byte for byte (final DEF SHA-256 ``f08b7d1a...`` and
-``efe87ae5...``), and its own checks printed the same figures.
+specification. These notes describe release 1.3, which changes the top of
+release 1.2 in the metal layers alone. The Release 1.3 section gives the
+figures of run r25, which builds release 1.3 from a clean checkout. The
+sections after it were written for release 1.2, with the figures of run r20,
+whose layouts run r22 rebuilt byte for byte. Release 1.3 keeps that
+release's partition, outline, pins, placement, clock tree and power grid, so
+they hold for it too, except where the Release 1.3 section says otherwise.
+
+Release 1.3
+===========
+
+Release 1.3 changes two things at the AXI4-Lite ports, both in the top
+alone: an access to a byte address of 0x20 to 0xFF responds SLVERR, and the
+ID register reads revision 3. The partition, its layout and its views are
+those of release 1.2. The top is release 1.2's routed layout with 18 of its
+105 spare cells connected by new wires and vias. No cell was added,
+removed, moved or resized, and the base layers, fill included, are those of
+release 1.2 (specification, Engineering change 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (revision 2)
+     - release 1.3 (revision 3)
+   * - ID (address 0x00)
+     - 0x4453_0002
+     - 0x4453_0003
+   * - response to an access of 0x00 to 0x1F
+     - OKAY
+     - OKAY
+   * - response to an access of 0x20 to 0xFF
+     - OKAY, reads 0, writes ignored
+     - SLVERR (``2'b10``), reads 0, writes ignored
+   * - ``axi_rresp``, ``axi_bresp`` while the valid output is low
+     - 00
+     - 00
+   * - ``axi_rresp[1]``, ``axi_bresp[1]`` in the views
+     - tied low (a constant in the netlist and Liberty)
+     - driven by a clk_cfg register through a NOR2x1 and the port buffer,
+       with a timing arc from the clock in each Liberty view
+   * - DAC codes, latency, throughput, every other register
+     - as release 1.2
+     - as release 1.2
+
+A management bridge that checks ``axi_rresp`` and ``axi_bresp`` sees
+SLVERR only for addresses that no register answers. Software that probes
+addresses above 0x1F must accept the error. The two response registers
+have no reset, but their codes reach the ports only together with the valid
+output, so no port is unknown after reset.
+
+Views of release 1.3
+--------------------
+
+Each view of release 1.3 was compared with the same file of release 1.2,
+byte for byte, and where they differ, line by line.
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - LEF abstract
+     - the file of release 1.2
+     - byte-equal
+   * - Liberty, functional and shift modes, SS, TT and FF
+     - the files of release 1.2
+     - changed: ``axi_rresp[1]`` and ``axi_bresp[1]`` lose their constant
+       and gain a clocked arc, and other values move with the changed
+       wires
+   * - SPEF, SS, TT and FF
+     - the files of release 1.2
+     - changed
+   * - netlist
+     - the file of release 1.2
+     - changed, with the same ports
+   * - SDC, functional and shift modes
+     - the files of release 1.2
+     - byte-equal
+   * - pin order
+     - the file of release 1.2
+     - differs only in its first line, which names the source DEF
+       (``build/dac_serializer/metal/final.def``). Every pin row is
+       byte-equal.
+   * - DAC timing view, table and chip-level constraints
+     -
+     - differ only in the lines that name their inputs (the database and
+       SPEF of release 1.3). Every figure and command is byte-equal.
+   * - GDS
+     - the file of release 1.2
+     - changed in its wires and vias; its cells, their places and the fill
+       are those of release 1.2 (the sign-off's frozen check, base layers)
+   * - DEF and database
+     - the files of release 1.2
+     - changed: the same components, places and fill, and the nets that the
+       frozen check counts as rerouted
+
+Scan
+----
+
+The two response registers are not in a scan chain: the top keeps its eight
+chains of release 1.2. In shift mode clk_cfg runs from ``scan_clk``, so the
+two registers load unknown values, and test patterns must treat them as
+unknown sources and mask ``axi_rresp[1]`` and ``axi_bresp[1]``. Read data
+bit 0 of the register file now captures 1 after a read handshake of
+address 0, where release 1.2 captured 0. Test patterns made for release 1.2
+therefore do not fit release 1.3 and must be made again from its netlist.
+The stuck-at faults of the 18 connected spare cells are not observed by
+scan.
+
+Spare cells left
+----------------
+
+.. list-table:: Spare cells of the top after release 1.3 (``eco/spare_map.txt``)
+   :header-rows: 1
+
+   * - cluster
+     - used
+     - left
+   * - ``regfile``
+     - 9
+     - 6, no SDFHx1, BUFx2, INVx2, NOR2x1 or AOI22x1
+   * - ``input``
+     - 8
+     - 7, no SDFHx1, INVx2, NAND2x1, NOR2x1 or OAI22x1
+   * - ``read``
+     - 1
+     - 14
+   * - ``channel0`` to ``channel3``
+     - 0
+     - 15 each
+
+The partition's 45 spare cells in each copy are all left. The clusters on
+the west strip have no spare flop left, so a further metal-only change that
+needs a register near the AXI ports or the shaper inputs must take it from
+the ``read`` or a ``channel`` cluster, about 200 to 270 um away.
 
 Release 1.2
 ===========

@@ -1806,18 +1806,19 @@ latency and that of ``cfg_clk`` at its port, against which the input delay
 counts. Out of a response register to ``axi_rresp[1]`` or ``axi_bresp[1]``:
 the same 825 ps, against the ``cfg_clk`` port as well, for the register's
 clock latency beyond that of the port, its clock-to-output delay, the NOR2x1,
-the port buffer and the wire. In the trial build of run r24 the slow-corner setup slack was
-369 ps into the read response register and 535 ps into the write response
-register, and 687 ps and 496 ps at ``axi_rresp[1]`` and ``axi_bresp[1]``,
-with the write register in the ``regfile`` cluster 200 um from its ports.
+the port buffer and the wire. In run r25 the slow-corner setup slack was 422 ps into the read
+response register and 538 ps into the write response register, and 517 ps
+and 521 ps at ``axi_rresp[1]`` and ``axi_bresp[1]``, with the write register
+in the ``regfile`` cluster 184 um from the gate that drives its port.
 The paths need no exception, and the constraints do not change.
 
 Spare cells used
 ----------------
 
-The change takes 14 spare cells: two SDFHx1 for the response registers and
-12 gates for their multiplexers, the address decode, the two gated codes and
-the new ID bit. Each cluster holds one SDFHx1, so one register at least
+The change takes 18 spare cells: two SDFHx1 for the response registers,
+14 gates for their multiplexers, the address decode, the two gated codes and
+the new ID bit, and two BUFx2 that drive the two nets of the change that run
+between the ``regfile`` and the ``input`` clusters (184 um each). Each cluster holds one SDFHx1, so one register at least
 stands in a second cluster. The ``regfile`` cluster lies at the centre of
 the register file's cells, about 200 um east of the AXI ports on the west
 edge, because the register file's outputs run east to the partitions. The
@@ -1828,6 +1829,21 @@ the write response register with its decode and the new ID bit, beside the
 read data register, in the ``regfile`` cluster. ``eco/spare_map.txt`` gives
 each cell's cluster and the mean distance to what it connects to, the total
 length of the change's wires and what remains in each cluster.
+
+The ``regfile`` cluster alone did not suffice: it has one SDFHx1, one AOI22x1
+and two NOR2x1, where the change needs two registers and five NOR2x1. Reaching
+the ``input`` cluster put two nets of 184 um each between the clusters, 368 um
+of the change's 961 um of wire, and each got a spare BUFx2. The paths that
+cross carry 422 ps or more of setup slack at the slow corner (run r25), so
+the reach cost wire and two buffers but no timing that matters.
+
+What remains would carry one more change of this size at the top (two
+registers and 16 gates), but not on the west strip: ``regfile`` and ``input``
+have no SDFHx1, INVx2 or NOR2x1 left, and the five spare flops left at the top
+stand in the ``read`` cluster and the four ``channel`` clusters, 200 to 270 um
+east of the AXI ports. That reach is affordable on clk_cfg paths like these,
+but not on a path of the shaper inputs at 1,125 MHz. Each partition copy
+keeps all 45 of its spare cells, three flops among them.
 
 Sources and build
 -----------------
@@ -1876,21 +1892,32 @@ The ECO is a chain of make stages from the top's routed database of release
 #. The RTL of release 1.3 is synthesised with the top's script and inputs,
    the release 1.2 partition views included.
 #. The synthesised netlist of release 1.3 is compared with the routed
-   netlist of release 1.2 on 4,096 random values of registers, macros,
-   input ports and ties, as in release 1.2. Registers and output ports that
-   the routed netlist lacks, and endpoints whose values differ, are the
-   changed cones; they must be exactly those of ``eco/expected.txt``. Each
-   cone is taken from the new netlist down to nets that a gate of the
-   routed layout already gives, in either polarity.
+   netlist of release 1.2 on 32,768 random values of registers, macros,
+   input ports and ties, with ``scan_en`` held low. Registers that the
+   routed netlist lacks, and endpoints and output ports whose values
+   differ, are the changed cones; they must be exactly those of
+   ``eco/expected.txt``. A read handshake of address 0 comes up about once
+   in a thousand patterns, which 4,096 patterns can miss. Each changed
+   endpoint is first tried as a function of at most four nets of the layout
+   near its old cone, which keeps what the layout already computes; read
+   data bit 0 then needs two gates. Other cones are taken from the new
+   netlist down to nets that a gate of the routed layout already gives, in
+   either polarity.
 #. The cones' gates are mapped again by synthesis onto the spare cell
-   kinds alone (a Liberty that holds only them), and each new register
-   becomes a spare SDFHx1. A script assigns every mapped cell to a free
-   spare cell of its kind, nearest first to the pins that it connects, and
-   writes the assignment to ``eco/spare_map.txt``, which is committed: each
-   line names the spare cell, its cluster, the function it takes, its input
-   nets and its load, with the distance from the cluster to them. The stage
-   fails if the file in the repository differs from what the script
-   derives, so the committed map is the one that is built.
+   kinds alone (every other cell of the library barred), and each new
+   register becomes a spare SDFHx1. A script gives every mapped cell to a
+   free spare cell of its kind, nearest first to what it connects to, then
+   moves or swaps cells while that shortens the wires of the change, with the
+   nets in the cones of the layout's own registers weighted ten times, since
+   those paths were closed with the old logic. An inverter may take a NAND2x1
+   or NOR2x1 with both inputs joined where that is nearer. A net of the change
+   that spans more than 100 um gets a spare BUFx2 beside its driver. The
+   script writes the result to ``eco/spare_map.txt``, which is committed:
+   each line names the spare cell, its cluster, the kind it takes, the net of
+   each pin and its mean distance to what it connects to, and the file ends
+   with what remains in each cluster. The stage fails if the file in the
+   repository differs from what the script derives, so the committed map is
+   the one that is built.
 #. The stage connects the named spares: their inputs leave the cluster's
    tie net for the mapped nets, their outputs get nets of their own, and the
    changed endpoints (the read data register's D pin, the port buffers of
@@ -1931,9 +1958,9 @@ scan order that the test patterns follow, for two bits beside the 4,480
 scan flops at the top. In shift mode their clock runs from ``scan_clk``
 like every clk_cfg register, so they load unknown values, and the patterns
 must treat them as unknown sources and mask ``axi_rresp[1]`` and
-``axi_bresp[1]``. The stuck-at faults of the 14 spare cells (the two
-registers, the decode, the multiplexers, the gated codes and the new ID
-gates) are observed by no scan flop, since their loads are the two
+``axi_bresp[1]``. The stuck-at faults of the 18 spare cells (the two
+registers, the decode, the multiplexers, the gated codes, the buffers and the
+new ID gates) are observed by no scan flop, since their loads are the two
 registers and the ports, and the read data register's D pin, which
 capture sees through the new NAND2x1 alone. The release 1.2 patterns no
 longer fit: read data bit 0 captures 1 where release 1.2 captured 0 after a
