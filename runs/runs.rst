@@ -317,3 +317,41 @@ record beside this table.
      - 0
      - 5,092.8 (partition); 5,792.8 (top cells)
      - r23_release.rst
+   * - r24
+     - 16cbbd9, de903ab
+     - top
+     - release 1.3: trial builds of the metal stage; sign-off checks in
+       parts, slew on one 184 um net over the limit, mended by spare
+       buffers
+     - +54.6 (new paths, flow's report)
+     - 0
+     - +26.5 (new paths, FF, flow's report)
+     - 0
+     - 0
+     - 5,792.8 (top cells)
+     - r24_metal_stage.rst
+   * - r25
+     - 1d26850
+     - both
+     - release 1.3: ``make signoff`` from a clean checkout with
+       ``--record``; both sign-offs PASS, every own check passes, starts
+       equal to r17 and r22
+     - +43.8 (partition); +53.5 (top)
+     - 0
+     - +3.8 (partition, shift, FF); +4.7 (top, FF, clk_cfg crossing)
+     - 0
+     - 0
+     - 5,092.8 (partition); 5,792.8 (top cells)
+     - r25_release_build.rst
+   * - r26
+     - 1d26850
+     - both
+     - release 1.3: ``signoff run --release`` for ``dac_channel_eco`` and
+       ``dac_serializer_metal`` on the r25 build
+     - +43.8 (partition); +53.5 (top)
+     - 0
+     - +3.8 (partition); +4.7 (top)
+     - 0
+     - 0
+     - 5,092.8 (partition); 5,792.8 (top cells)
+     - r26_release.rst

@@ -59,3 +59,20 @@ dac_serializer-eco,setup_slack_ns,0.054311
 dac_serializer-eco,synth_cells,17689
 dac_serializer-eco,timed_endpoints,38856
 dac_serializer-eco,wire_length_um,1.82282e+06
+dac_serializer-metal,bench_cycles_per_block,64
+dac_serializer-metal,bench_latency_cycles,83
+dac_serializer-metal,bench_samples_per_block,1984
+dac_serializer-metal,cell_area_um2,5792.77
+dac_serializer-metal,core_area_um2,207221
+dac_serializer-metal,die_area_um2,208222
+dac_serializer-metal,excepted_endpoints,7960
+dac_serializer-metal,exceptions,10
+dac_serializer-metal,hold_slack_ns,0.004701
+dac_serializer-metal,max_delays_ns,0.888889
+dac_serializer-metal,multicycles,6
+dac_serializer-metal,period_ns,0.888889
+dac_serializer-metal,power_mw,242.417
+dac_serializer-metal,setup_slack_ns,0.053458
+dac_serializer-metal,synth_cells,17706
+dac_serializer-metal,timed_endpoints,38864
+dac_serializer-metal,wire_length_um,1.82447e+06
