@@ -37,7 +37,7 @@ RTL_PACKAGE := rtl/dac_pkg.sv
 RTL_NAMES := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
 
 # rtl/ holds the newest release; the flow builds release 1.1 from its own copy (mk/release.mk)
-RELEASE_ROOT := $(BUILD_ROOT)/release
+RELEASE_ROOT ?= $(BUILD_ROOT)/release
 RTL_FILES ?= $(addprefix $(RELEASE_ROOT)/1.1/,$(RTL_NAMES))
 
 # SDC_<level> takes the place of one level's constraints; without any, a bare clock keeps the flow running
@@ -66,7 +66,7 @@ BLACKBOXES :=
 SYNTH_MACRO_LIBS :=
 endif
 
-export LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
+export RELEASE_ROOT LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
 export LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST SYNTH_MACRO_LIBS DONT_USE SYNTH_DONT_USE RTL_FILES BLACKBOXES SDC
 
 include tools/tools.mk
