@@ -1,5 +1,7 @@
 # the sources of the earlier releases: rtl/, tb/ and model/ hold release 1.3, and a reverse patch
-# takes a copy back one release; each copy writes its test cases with its own model
+# takes a copy back one release; each copy writes its test cases with its own model. Each patch is
+# git diff's output from one release's rtl/, tb/ and model/ to the release before, with the path
+# from which that release's bench reads its cases set to its own copy
 RELEASE_PATCHES := eco/release_1.2.patch eco/release_1.1.patch
 RELEASE_COPIED := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
 RELEASE_SOURCES := $(foreach release,1.1 1.2,$(addprefix $(RELEASE_ROOT)/$(release)/,$(RTL_NAMES) \
