@@ -3,6 +3,7 @@
   "files": [
     "rtl/dac_pkg.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_bank.sv",
     "rtl/clock_generator.sv",

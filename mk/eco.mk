@@ -8,7 +8,7 @@ eco-source: release-sources
 
 # each level's change lives in build/LEVEL/eco, laid out like a level's build folder
 ECO_BUILD := $(BUILD)/eco
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_NAMES))
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_NAMES_1))
 ECO_PARTITION_VIEWS := $(BUILD_ROOT)/$(PARTITION)/eco/views
 ECO_RELEASE := eco/release_1.1.txt
 # the changed cones and the spare count that the stage reports must show

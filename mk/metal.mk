@@ -1,5 +1,7 @@
 # engineering change 1.3: the top of release 1.2 changed in the metal layers alone, with its spare
-# cells; rtl/ holds release 1.3, and the partition keeps its release 1.2 layout and views
+# cells, from the copy of release 1.3's sources; the partition keeps its release 1.2 layout and views
+METAL_SOURCE := $(RELEASE_ROOT)/1.3
+METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL_NAMES_1))
 METAL_BUILD := $(BUILD_ROOT)/$(TOP)/metal
 METAL_START := $(BUILD_ROOT)/$(TOP)/eco/12_eco_hold.odb
 METAL_START_DEF := $(BUILD_ROOT)/$(TOP)/eco/final.def
@@ -17,7 +19,7 @@ METAL_OUTPUTS = $(METAL_BUILD)/final.gds $(METAL_BUILD)/final.png $(METAL_BUILD)
 
 # the RTL of release 1.3, synthesised by the top's own script beside the partition views of 1.2
 metal-synth:
-	$(MAKE) --no-print-directory LEVEL=$(TOP) BUILD=$(METAL_BUILD) RTL_FILES="$(RTL_NAMES)" VIEWS=$(ECO_PARTITION_VIEWS) \
+	$(MAKE) --no-print-directory LEVEL=$(TOP) BUILD=$(METAL_BUILD) RTL_FILES="$(METAL_RTL)" VIEWS=$(ECO_PARTITION_VIEWS) \
 	  -o $(ECO_PARTITION_VIEWS)/$(PARTITION).lef $(METAL_BUILD)/synth.v
 
 # the stages exist in the top's make alone, whose settings they read
@@ -109,7 +111,7 @@ metal-handoff:
 	  MACRO_GDS=$(BUILD_ROOT)/$(PARTITION)/eco/final.gds -o $(METAL_BUILD)/10_finish.odb \
 	  -o $(ECO_PARTITION_VIEWS)/$(PARTITION).lef handoff
 
-# the own checks on the layouts of release 1.3, the simulations on rtl/ and tb/
+# the own checks on the layouts of release 1.3, the simulations on its copy of the sources
 metal-checks:
-	$(MAKE) --no-print-directory $(METAL_LEVELS) CHECKS_ROOT=$(BUILD_ROOT)/metal/checks SIM_RTL_FILES="$(RTL_NAMES)" \
-	  TOP_BENCH=tb/dac_serializer_tb.sv checks
+	$(MAKE) --no-print-directory $(METAL_LEVELS) CHECKS_ROOT=$(BUILD_ROOT)/metal/checks SIM_RTL_FILES="$(METAL_RTL)" \
+	  TOP_BENCH=$(METAL_SOURCE)/tb/dac_serializer_tb.sv checks

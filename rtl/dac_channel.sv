@@ -83,6 +83,7 @@ module dac_channel
   overlap_add u_overlap_add (
     .clk(clk_tx),
     .rst(rst),
+    .test_enable(scan_en),
     .valid(input_valid),
     .overlap_first(overlap_first),
     .overlap_second(overlap_second),
@@ -131,6 +132,7 @@ module dac_channel
     gearbox u_gearbox (
       .clk(clk_tx),
       .rst(rst),
+      .test_enable(scan_en),
       .word_stage(word_stage),
       .word_flush(word_flush),
       .code_valid(code_valid),
@@ -146,6 +148,7 @@ module dac_channel
     skew_delay_line u_skew_delay_line (
       .clk(clk_tx),
       .rst(rst),
+      .test_enable(scan_en),
       .word_stage(word_stage),
       .word_take(word_take),
       .word_first(word_first),

@@ -3,6 +3,7 @@ module gearbox
 (
   input  logic                                           clk,
   input  logic                                           rst,
+  input  logic                                           test_enable,
   input  logic                                           word_stage,
   input  logic                                           word_flush,
   input  logic                                           code_valid,
@@ -50,6 +51,9 @@ module gearbox
   logic [ROW_CODES-1:0][CODE_WIDTH-1:0]  rotated;
   logic [WORD_SAMPLES-1:0]               row_hit;
   logic [SPILL_CODES-1:0]                carry_hit;
+  logic                                  head_clk;
+  logic                                  second_clk;
+  logic                                  spill_clk;
 
   // take rule
   assign take = word_stage & (words != 2'd0) & ~rst;
@@ -69,10 +73,32 @@ module gearbox
   assign second_stage = fill[1] ? {first_stage[ROW_BITS-2*CODE_WIDTH-1:0], first_stage[ROW_BITS-1 -: 2*CODE_WIDTH]} : first_stage;
   assign rotated = fill[2] ? {second_stage[ROW_BITS-4*CODE_WIDTH-1:0], second_stage[ROW_BITS-1 -: 4*CODE_WIDTH]} : second_stage;
 
+  // each word buffer runs on a clock gated by the union of its loads (specification, Power)
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(write_head | take),
+    .test_enable(test_enable),
+    .gclk(head_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk(clk),
+    .enable(write_second | carry_second | take),
+    .test_enable(test_enable),
+    .gclk(second_clk)
+  );
+
+  clock_gate u_spill_gate (
+    .clk(clk),
+    .enable(carry_spill),
+    .test_enable(test_enable),
+    .gclk(spill_clk)
+  );
+
   for (genvar position = 0; position < WORD_SAMPLES; position++) begin : slot
     assign row_hit[position] = (5'(position) >= fill) & (6'(position) < fill_sum);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge head_clk) begin
       if (write_head && row_hit[position]) begin
         head[position] <= rotated[position % ROW_CODES];
       end else if (take) begin
@@ -83,7 +109,7 @@ module gearbox
     if (position < SPILL_CODES) begin : spilled
       assign carry_hit[position] = (6'(position + WORD_SAMPLES) < fill_sum);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge second_clk) begin
         if (write_second && row_hit[position]) begin
           second[position] <= rotated[position % ROW_CODES];
         end else if (carry_second && carry_hit[position]) begin
@@ -93,13 +119,13 @@ module gearbox
         end
       end
 
-      always_ff @(posedge clk) begin
-        if (carry_spill && carry_hit[position]) begin
+      always_ff @(posedge spill_clk) begin
+        if (carry_hit[position]) begin
           spill[position] <= rotated[(position + WORD_SAMPLES) % ROW_CODES];
         end
       end
     end else begin : whole
-      always_ff @(posedge clk) begin
+      always_ff @(posedge second_clk) begin
         if (write_second && row_hit[position]) begin
           second[position] <= rotated[position % ROW_CODES];
         end

@@ -3,6 +3,7 @@ module overlap_add
 (
   input  logic                                     clk,
   input  logic                                     rst,
+  input  logic                                     test_enable,
   input  logic                                     valid,
   input  logic                                     overlap_first,
   input  logic                                     overlap_second,
@@ -21,15 +22,31 @@ module overlap_add
   logic                                 tail_valid;
   logic                                 add_first;
   logic                                 add_second;
+  logic                                 tail_first_clk;
+  logic                                 tail_second_clk;
 
-  // rows 62 and 63 wait here for rows 0 and 1 of the next block
-  always_ff @(posedge clk) begin
-    if (tail_first_load) begin
-      tail_first <= ordered;
-    end
-    if (tail_second_load) begin
-      tail_second <= ordered;
-    end
+  // rows 62 and 63 wait here for rows 0 and 1 of the next block, each tail on a clock gated
+  // by its load, two core cycles in 64 (specification, Power)
+  clock_gate u_tail_first_gate (
+    .clk(clk),
+    .enable(tail_first_load),
+    .test_enable(test_enable),
+    .gclk(tail_first_clk)
+  );
+
+  clock_gate u_tail_second_gate (
+    .clk(clk),
+    .enable(tail_second_load),
+    .test_enable(test_enable),
+    .gclk(tail_second_clk)
+  );
+
+  always_ff @(posedge tail_first_clk) begin
+    tail_first <= ordered;
+  end
+
+  always_ff @(posedge tail_second_clk) begin
+    tail_second <= ordered;
   end
 
   // the tail counts as zero until a block has left one since reset

@@ -3,6 +3,7 @@ module skew_delay_line
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 test_enable,
   input  logic                                 word_stage,
   input  logic                                 word_take,
   input  logic                                 word_first,
@@ -21,6 +22,8 @@ module skew_delay_line
   logic [HISTORY_BITS-1:0]           history;
   logic [WORD_BITS+HISTORY_BITS-1:0] extended;
   logic [WORD_BITS-1:0]              delayed;
+  logic                              history_clk;
+  logic                              stage_clk;
 
   // a new offset takes effect with the first word of its block; a reset
   // stages zero words, since the gearbox sends none while it is cleared
@@ -39,21 +42,35 @@ module skew_delay_line
   assign extended = {word, history};
   assign delayed = WORD_BITS'(extended >> (CODE_WIDTH * shift));
 
-  always_ff @(posedge clk) begin
+  // the offset and history load at a word edge or in reset, the staged word at a word edge
+  // alone, each on a clock gated by that condition (specification, Power)
+  clock_gate u_history_gate (
+    .clk(clk),
+    .enable(rst | word_stage),
+    .test_enable(test_enable),
+    .gclk(history_clk)
+  );
+
+  clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(word_stage),
+    .test_enable(test_enable),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (rst) begin
       active_offset <= '0;
       history <= '0;
-    end else if (word_stage) begin
+    end else begin
       active_offset <= select;
       history <= word[WORD_BITS-1 -: HISTORY_BITS];
     end
   end
 
   // loaded only where word_phase becomes 3, so it is steady at every clk_dac edge
-  always_ff @(posedge clk) begin
-    if (word_stage) begin
-      staged <= delayed;
-    end
+  always_ff @(posedge stage_clk) begin
+    staged <= delayed;
   end
 
 endmodule

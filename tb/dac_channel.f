@@ -1,5 +1,6 @@
 rtl/dac_pkg.sv
 rtl/clock_mux.sv
+rtl/clock_gate.sv
 rtl/channel_input.sv
 rtl/read_rotator.sv
 rtl/overlap_add.sv
@@ -10,4 +11,5 @@ rtl/word_clock.sv
 rtl/word_register.sv
 rtl/dac_channel.sv
 tb/models/kit_cells.sv
+tb/models/clock_gate_cells.sv
 tb/dac_channel_tb.sv

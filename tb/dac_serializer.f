@@ -1,5 +1,6 @@
 rtl/dac_pkg.sv
 rtl/clock_mux.sv
+rtl/clock_gate.sv
 rtl/reset_sync.sv
 rtl/sram_bank.sv
 rtl/input_port.sv
@@ -20,4 +21,5 @@ rtl/dac_channel.sv
 rtl/dac_serializer.sv
 tb/models/fakeram7_64x256.sv
 tb/models/kit_cells.sv
+tb/models/clock_gate_cells.sv
 tb/dac_serializer_tb.sv
