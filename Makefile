@@ -36,9 +36,16 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 RTL_PACKAGE := rtl/dac_pkg.sv
 RTL_NAMES := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
 
-# rtl/ holds the newest release; the flow builds release 1.1 from its own copy (mk/release.mk)
+# rtl/ holds release 2.0, which the flow builds; the 1.x line is built from the copy of release
+# 1.1's sources under a build root of its own, and changed by its ECOs (mk/release.mk)
+RELEASE_LINE ?= 2
 RELEASE_ROOT ?= $(BUILD_ROOT)/release
-RTL_FILES ?= $(addprefix $(RELEASE_ROOT)/1.1/,$(RTL_NAMES))
+RTL_NAMES_1 := $(filter-out rtl/clock_gate.sv,$(RTL_NAMES))
+ifeq ($(RELEASE_LINE),1)
+RTL_FILES ?= $(addprefix $(RELEASE_ROOT)/1.1/,$(RTL_NAMES_1))
+else
+RTL_FILES ?= $(RTL_NAMES)
+endif
 
 # SDC_<level> takes the place of one level's constraints; without any, a bare clock keeps the flow running
 SDC = $(firstword $(SDC_$(LEVEL)) $(wildcard constraints/$(LEVEL).func.sdc) $(BUILD)/bare_clock.sdc)
@@ -66,7 +73,7 @@ BLACKBOXES :=
 SYNTH_MACRO_LIBS :=
 endif
 
-export RELEASE_ROOT LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
+export RELEASE_LINE RELEASE_ROOT LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
 export LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST SYNTH_MACRO_LIBS DONT_USE SYNTH_DONT_USE RTL_FILES BLACKBOXES SDC
 
 include tools/tools.mk
@@ -121,7 +128,7 @@ stage_inputs = flow/$(1).tcl $(LEVEL_SCRIPTS) $(SDC) $(MACRO_LEFS) $(MACRO_LIBS_
 
 define layout_stage
 $(BUILD)/$(2).sum: $(3) $(call stage_inputs,$(1)) FORCE
-	$$(call input_sum,$$(LAYOUT_CMD) $$(DONT_USE) $$(LIBS_SLOW))
+	$$(call input_sum,line $$(RELEASE_LINE) $$(LAYOUT_CMD) $$(DONT_USE) $$(LIBS_SLOW))
 
 $(BUILD)/$(2).odb: $(BUILD)/$(2).sum
 	rm -f $$@
@@ -229,38 +236,55 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
 
-# each release's layouts and hand-off views from committed files: 1.1 by the flow from its copy
-# of the sources, 1.2 by engineering change 1.2 on it, 1.3 by the metal-only change on 1.2
-.PHONY: release-1.1 release-1.2 release-1.3
-release-1.1:
+# release 2.0: both levels built by the flow from rtl/, with their hand-off views
+.PHONY: release-2.0
+release-2.0:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	$(MAKE) LEVEL=$(TOP) finish handoff
 
-release-1.2: release-1.1
+# release 2.0 signed off by its own configurations at both levels, then the own checks. Every
+# step runs, and the target fails unless each sign-off ends in SIGNOFF PASS and every own check passes
+SIGNOFF_FLAGS ?=
+RELEASE_CONFIGURATIONS := $(PARTITION)_2.0 $(TOP)_2.0
+.PHONY: signoff
+signoff: release-2.0
+	@failed=0; \
+	for configuration in $(RELEASE_CONFIGURATIONS); do \
+	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$configuration.log 2>&1; \
+	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$configuration.log | tail -1); \
+	  echo "$$configuration: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	test $$failed = 0
+
+# the 1.x line under a build root of its own: 1.1 by the flow from its copy of the sources, 1.2 by
+# engineering change 1.2 on it, 1.3 by the metal-only change on 1.2
+LINE_1_ROOT ?= $(BUILD_ROOT)/v1
+LINE_1_TARGETS := release-1.1 release-1.2 release-1.3 signoff-base signoff-eco signoff-1.3
+.PHONY: $(LINE_1_TARGETS) $(addprefix line-1-,$(LINE_1_TARGETS))
+$(LINE_1_TARGETS):
+	$(MAKE) BUILD_ROOT=$(LINE_1_ROOT) RELEASE_LINE=1 line-1-$@
+
+line-1-release-1.1:
+	$(MAKE) LEVEL=$(PARTITION) finish views
+	$(MAKE) LEVEL=$(TOP) finish handoff
+
+line-1-release-1.2: line-1-release-1.1
 	$(MAKE) LEVEL=$(PARTITION) eco
 	$(MAKE) LEVEL=$(TOP) eco
 	$(MAKE) eco-handoff
 
-release-1.3: release-1.2
+line-1-release-1.3: line-1-release-1.2
 	$(MAKE) LEVEL=$(TOP) metal
 	$(MAKE) metal-handoff
 
-# release 1.3: both levels of release 1.1 built by the flow, changed by engineering change 1.2,
-# and the top changed again in the metal layers; the partition's release 1.2 configuration and
-# the top's metal configuration sign it off, and the own checks follow. Every step runs, and the
-# target fails unless each sign-off ends in SIGNOFF PASS and every own check passes
-SIGNOFF_FLAGS ?=
-RELEASE_CONFIGURATIONS := $(PARTITION)_eco $(TOP)_metal
-.PHONY: signoff signoff-eco signoff-base
-signoff:
-	$(MAKE) LEVEL=$(PARTITION) finish views
-	$(MAKE) LEVEL=$(TOP) finish
-	$(MAKE) LEVEL=$(PARTITION) eco
-	$(MAKE) LEVEL=$(TOP) eco
-	$(MAKE) LEVEL=$(TOP) metal
-	$(MAKE) metal-handoff
+# release 1.3: the partition's release 1.2 configuration and the top's metal configuration sign it
+# off, and the own checks follow
+LINE_1_CONFIGURATIONS := $(PARTITION)_eco $(TOP)_metal
+line-1-signoff-1.3: line-1-release-1.3
 	@failed=0; \
-	for configuration in $(RELEASE_CONFIGURATIONS); do \
+	for configuration in $(LINE_1_CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$configuration.log 2>&1; \
 	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$configuration.log | tail -1); \
 	  echo "$$configuration: $${verdict:-no verdict}"; \
@@ -270,12 +294,7 @@ signoff:
 	test $$failed = 0
 
 # release 1.2 alone, as its own configurations sign it off
-signoff-eco:
-	$(MAKE) LEVEL=$(PARTITION) finish views
-	$(MAKE) LEVEL=$(TOP) finish
-	$(MAKE) LEVEL=$(PARTITION) eco
-	$(MAKE) LEVEL=$(TOP) eco
-	$(MAKE) eco-handoff
+line-1-signoff-eco: line-1-release-1.2
 	@failed=0; \
 	for level in $(PARTITION) $(TOP); do \
 	  signoff run signoff/$${level}_eco.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$${level}_eco.log 2>&1; \
@@ -287,9 +306,7 @@ signoff-eco:
 	test $$failed = 0
 
 # release 1.1 alone, as its own configurations sign it off
-signoff-base:
-	$(MAKE) LEVEL=$(PARTITION) finish views
-	$(MAKE) LEVEL=$(TOP) finish handoff
+line-1-signoff-base: line-1-release-1.1
 	@failed=0; \
 	for level in $(PARTITION) $(TOP); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$level.log 2>&1; \

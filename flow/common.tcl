@@ -190,4 +190,6 @@ proc check_supply_pins {} {
   }
 }
 
+# release 2.0 by default; the 1.x line keeps the settings it was built with
+set release_line [expr {[info exists ::env(RELEASE_LINE)] ? $::env(RELEASE_LINE) : 2}]
 source flow/$level.tcl

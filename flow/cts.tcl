@@ -44,6 +44,7 @@ set tree_options [expr {[llength $tree_nets] ? [list -clk_nets [lmap net $tree_n
 if {$clock_cluster_diameter != ""} {
   lappend tree_options -sink_clustering_max_diameter $clock_cluster_diameter
 }
+lappend tree_options {*}$clock_tree_options
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew {*}$tree_options
 
@@ -81,7 +82,7 @@ if {$core_tree_latest > 0.0} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   land_core_tree [root_net [lindex $clock_root_pins 0]] $core_tree_clock $clock_buffers \
-    [list $clock_root_delay_cell $clock_root_fine_cell] $core_tree_latest 4
+    [list $clock_root_delay_cell {*}$clock_root_fine_cell] $core_tree_latest 4
 }
 
 # registers on a tree of their own land where the level aims them

@@ -12,6 +12,10 @@ set core_margin_x 1.296
 set core_margin_y 0.54
 set tap_distance 25.0
 
+# release 2.0 keeps the outline of the 1.x line, so that its smaller cell area shows as lower
+# utilization and integration sees the same block
+set kept_core_width [expr {$release_line == 1 ? {} : 75.168}]
+
 proc level_outline {} {
   set block [ord::get_db_block]
   set cell_area 0.0
@@ -38,6 +42,10 @@ proc level_outline {} {
     set core_width [expr {($placed_area + $taps * $tap_area) / $::target_utilization / $core_height}]
   }
   set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+  if {$::kept_core_width != ""} {
+    puts "outline: core width kept at $::kept_core_width um, [format %.3f $core_width] um at the target utilization"
+    set core_width $::kept_core_width
+  }
   set die_width [expr {$core_width + 2 * $::core_margin_x}]
 
   puts "outline: synthesized cells      [format %9.1f $cell_area] um2"
@@ -144,6 +152,7 @@ set divided_clock_window 5.0
 set bypass_mux_delay 15.0
 set clock_root_pins {}
 set delay_core_registers 0
+set clock_tree_options {}
 set clock_max_skew 40
 set repair_max_slew 290
 set setup_margin 10
@@ -157,6 +166,12 @@ set global_route_hold_margin 15
 # 10 ps margin then padded all 992 (trial builds for r16); from the entry, it pads those that miss.
 set shift_hold_repair 1
 set shift_hold_margin 0
+# release 2.0's staging registers hang behind their clock gates, and at a margin of 0 the
+# sign-off read 98 of their paths into the word register 0.1 to 2.7 ps short in shift mode at FF
+# (run r27); a margin pads those that come near
+if {$release_line == 2} {
+  set shift_hold_margin 6
+}
 set routed_input_pad_margin 0.0
 set clock_branch_derate {}
 set abstract_free_layer {}

@@ -340,6 +340,16 @@ set clock_root_fine_cell BUFx12_ASAP7_75t_SL
 # their 100 ps.
 set core_tree_clock clk_tx
 set core_tree_latest 344.0
+# release 2.0's partitions land their registers about 20 ps later behind their clock gates, and
+# the spread across the levels runs from their latest register to the top's earliest. The top's
+# tree then takes two of the faster delay cells (about 19 ps each on the estimate) against one
+# slower one (24 ps): the aim moves up to 351 ps, since the own checks read the latest register
+# 6 to 10 ps earlier than the step's estimate in the trial builds of run r27
+if {$release_line == 2} {
+  set clock_root_delay_cell BUFx12_ASAP7_75t_SL
+  set clock_root_fine_cell BUFx16f_ASAP7_75t_SL
+  set core_tree_latest 351.0
+}
 # the tree put four SRAM clock pins 25 to 35 ps ahead of the registers' mean in one build and
 # none in the build before, with the same settings; those more than 15 ps ahead get a delay cell
 set macro_clock_pins {fakeram7_64x256 clk clk_tx}
@@ -365,6 +375,7 @@ lappend clock_root_pins input_clock_root/Y
 set padded_input_ports {in_data*}
 set input_pad_margin 8.0
 set delay_core_registers 0
+set clock_tree_options {}
 set clock_max_skew 50
 set partition_branch_offset 6.0
 set partition_trunk_repeaters 2
@@ -545,7 +556,7 @@ proc land_held_registers {} {
     incr added
     set now [mean [flop_arrivals $::input_registers clk_tx]]
     if {$now - $aim > $::input_delay_window} {
-      [$root getInst] swapMaster [[ord::get_db] findMaster $::clock_root_fine_cell]
+      [$root getInst] swapMaster [[ord::get_db] findMaster [lindex $::clock_root_fine_cell 0]]
       estimate_parasitics -placement
       set now [mean [flop_arrivals $::input_registers clk_tx]]
     }

@@ -106,6 +106,10 @@ proc buffer_logic_ports {cell} {
     if {[$bterm getName] in $clock_ports && [$bterm getIoType] != "OUTPUT"} {
       continue
     }
+    # inputs that take a hold cell as their port buffer get no other
+    if {[lsearch -exact [lmap pattern $::hold_buffered_ports {string match $pattern [$bterm getName]}] 1] >= 0} {
+      continue
+    }
     if {[$net isDoNotTouch]} {
       continue
     }

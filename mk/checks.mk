@@ -28,7 +28,7 @@ TOP_SPEF ?= $(TOP_BUILD)/$(TOP)_{corner}.spef
 CHECK_CLOCKS ?= propagated
 
 CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
-KIT_MODELS := tb/models/kit_cells.sv tb/models/fakeram7_64x256.sv
+KIT_MODELS := tb/models/kit_cells.sv tb/models/clock_gate_cells.sv tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECKS_ROOT)/models/cells.v
 
 OWN_CHECKS := check-flat-timing check-clock-skew check-insertion-delay check-word-clocks check-slvt-share \
@@ -135,7 +135,11 @@ check-partition-area-selftest:
 
 # divider phases: the top testbench's divider run, four-state in the simulator and two-state in Verilator
 SIM_RTL_FILES ?= $(RTL_FILES)
+ifeq ($(RELEASE_LINE),1)
 TOP_BENCH ?= $(RELEASE_ROOT)/1.1/tb/dac_serializer_tb.sv
+else
+TOP_BENCH ?= tb/dac_serializer_tb.sv
+endif
 DIVIDER_FILES = $(SIM_RTL_FILES) $(KIT_MODELS) $(TOP_BENCH)
 DIVIDER_VERILATOR := $(CHECKS_ROOT)/verilator/Vdac_serializer_tb
 BENCH_ARGUMENTS := --pass-text "BENCH PASS" --fail-text "BENCH FAIL" --timeout 600
@@ -176,10 +180,12 @@ check-dividers-selftest:
 	  -- $(CHECKS_ROOT)/$@/verilator/Vdac_serializer_tb +test=dividers
 
 # scan shift through every chain of both levels, on the netlists with cell models from Liberty
-$(CELL_MODELS): $(LIBS_SLOW) tools/checks_tools.mk
+# Liberty gives the clock gate no function, so its module is taken from the project's own model
+$(CELL_MODELS): $(LIBS_SLOW) tools/checks_tools.mk tb/models/clock_gate_cells.sv
 	mkdir -p $(@D)
 	$(MODEL_CMD) -p "$(foreach lib,$(LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
 	  > $(@D)/models.log 2>&1 || { tail -20 $(@D)/models.log; exit 1; }
+	$(PYTHON) scripts/replace_module.py $@.new tb/models/clock_gate_cells.sv
 	mv $@.new $@
 
 SCAN_ARGUMENTS = --models $(CELL_MODELS) --lef $(CELL_LEFS) --sim "$(GATE_SIM_CMD)" --timeout 300

@@ -2,9 +2,9 @@ include = "signoff/dac_channel.limits.toml"
 design = "designs/release_1.1/dac_channel.json"
 
 [files]
-synth = "build/dac_channel/synth.v"
-def = "build/dac_channel/final.def"
-gds = "build/dac_channel/final.gds"
+synth = "build/v1/dac_channel/synth.v"
+def = "build/v1/dac_channel/final.def"
+gds = "build/v1/dac_channel/final.gds"
 
 [[mode]]
 name = "func"

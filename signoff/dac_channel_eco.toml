@@ -3,9 +3,9 @@ name = "dac_channel-eco"
 design = "designs/release_1.2/dac_channel.json"
 
 [files]
-synth = "build/dac_channel/eco/synth.v"
-def = "build/dac_channel/eco/final.def"
-gds = "build/dac_channel/eco/final.gds"
+synth = "build/v1/dac_channel/eco/synth.v"
+def = "build/v1/dac_channel/eco/final.def"
+gds = "build/v1/dac_channel/eco/final.gds"
 
 [[mode]]
 name = "func"
@@ -76,7 +76,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 # release 1.2 is an engineering change on the routed release 1.1 layout, built from this
 # repository's own flow; only the patched logic, its wiring and the spare cells may differ
 [frozen]
-start = "build/dac_channel/final.def"
+start = "build/v1/dac_channel/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*_SDFHx1_*"]
 reason = "the spare scan flops are new cells whose clock pin is tied low; they join the clock tree only when a later metal change connects them"

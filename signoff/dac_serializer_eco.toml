@@ -3,12 +3,12 @@ name = "dac_serializer-eco"
 design = "designs/release_1.2/dac_serializer.json"
 
 [vars]
-channel_views = "build/dac_channel/eco/views"
+channel_views = "build/v1/dac_channel/eco/views"
 
 [files]
-synth = "build/dac_serializer/eco/synth.v"
-def = "build/dac_serializer/eco/final.def"
-gds = "build/dac_serializer/eco/final.gds"
+synth = "build/v1/dac_serializer/eco/synth.v"
+def = "build/v1/dac_serializer/eco/final.def"
+gds = "build/v1/dac_serializer/eco/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "dac_channel"
 lef = "$channel_views/dac_channel.lef"
-gds = "build/dac_channel/eco/final.gds"
+gds = "build/v1/dac_channel/eco/final.gds"
 lib = { slow = "$channel_views/dac_channel_slow.lib", typical = "$channel_views/dac_channel_typical.lib", fast = "$channel_views/dac_channel_fast.lib" }
 
 # chip bumps on M9: each rail's bumps stand on a 40 by 50 um grid (VDD at x = 15.54 + 40i, y = 25 + 50j;
@@ -185,7 +185,7 @@ reason = "the two low address bits select a byte within the word and are ignored
 # release 1.2 is an engineering change on the routed release 1.1 layout, built from this
 # repository's own flow; only the patched logic, its wiring and the spare cells may differ
 [frozen]
-start = "build/dac_serializer/final.def"
+start = "build/v1/dac_serializer/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*_SDFHx1_*", "_34747_", "_34750_", "_34753_", "_34754_", "_34757_", "_34759_", "_34760_", "rebuffer24615", "rebuffer24619", "rebuffer24623", "rebuffer24627", "rebuffer24628"]
 reason = "the spare scan flops are new cells whose clock pin is tied low, and join the clock tree only when a later metal change connects them; the named cells made the old ID bits 1 and 0 of the read data register, whose cones the patch replaces (the stage's eco_changes.txt lists them)"

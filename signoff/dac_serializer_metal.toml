@@ -1,14 +1,14 @@
 include = "signoff/dac_serializer.limits.toml"
 name = "dac_serializer-metal"
-design = "design.json"
+design = "designs/release_1.3/dac_serializer.json"
 
 [vars]
-channel_views = "build/dac_channel/eco/views"
+channel_views = "build/v1/dac_channel/eco/views"
 
 [files]
-synth = "build/dac_serializer/metal/synth.v"
-def = "build/dac_serializer/metal/final.def"
-gds = "build/dac_serializer/metal/final.gds"
+synth = "build/v1/dac_serializer/metal/synth.v"
+def = "build/v1/dac_serializer/metal/final.def"
+gds = "build/v1/dac_serializer/metal/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "dac_channel"
 lef = "$channel_views/dac_channel.lef"
-gds = "build/dac_channel/eco/final.gds"
+gds = "build/v1/dac_channel/eco/final.gds"
 lib = { slow = "$channel_views/dac_channel_slow.lib", typical = "$channel_views/dac_channel_typical.lib", fast = "$channel_views/dac_channel_fast.lib" }
 
 # chip bumps on M9: each rail's bumps stand on a 40 by 50 um grid (VDD at x = 15.54 + 40i, y = 25 + 50j;
@@ -185,7 +185,7 @@ reason = "the two low address bits select a byte within the word and are ignored
 # release 1.3 changes the routed top of release 1.2 in the metal layers alone: spare cells are
 # connected, and nothing else of the base layers moves
 [frozen]
-start = "build/dac_serializer/eco/final.def"
+start = "build/v1/dac_serializer/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 except = ["spare_input_SDFHx1_0", "spare_regfile_SDFHx1_0"]
 reason = "the two spare scan flops that hold the SLVERR response codes join the clk_cfg tree as new sinks (eco/spare_map.txt); they were placed with release 1.2 with their clock pins tied low"
