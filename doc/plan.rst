@@ -99,10 +99,16 @@ override, so it has one set of views.
      - 992 flops on clk_dac at the east edge, bit 7 of each code inverted
        on the way in
 
-SRAMs, clock muxes and synchronizers are instantiated only through the
-wrappers ``sram_bank``, ``clock_mux`` and ``reset_sync``. No clock gate is
-used, because the tree builder balances gated branches poorly and the skew
-budget below has little room. ``DELAY_DEPTH`` is the sizing parameter of the
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only
+through the wrappers ``sram_bank``, ``clock_gate``, ``clock_mux`` and
+``reset_sync``. From release 2.0 the partition gates the clocks of its
+gearbox buffers, staging registers, delay history and overlap tail. These
+registers load in only part of the cycles, but in release 1.3 their clock
+pins and leaf buffers drew power at every edge, and the gates take about a
+quarter off the partition's power (Power). A trial build (run r27) showed
+that the tree builder keeps the gated branches within about 20 ps of the
+free sinks, well inside the skew limit. The top has no clock gate.
+``DELAY_DEPTH`` is the sizing parameter of the
 skew offsets. The specification allows 4 to 16, and the value is the one that
 brought the partition nearest 25,000 cells in trial synthesis. That is 6
 (run r01, see Size). It is set only in the package ``dac_pkg``, which both
@@ -1115,6 +1121,212 @@ the rail every 2.7 um at most (Engineering change 1.2), which took the drop
 to 1.72 mV (0.25%). A later layout should start the straps closer to the
 edge instead.
 
+Power
+=====
+
+Release 2.0 keeps the function of release 1.3 exactly, ID 0x4453_0003
+included, and lays out both levels again from the RTL with clock gates in
+the partition. Its power targets are checked by the sign-off's power check
+at the typical corner on the workload run of the testbench, with 3 mW
+assumed for each SRAM. Every other target of the specification still
+applies, and the outline, the ports, the pin orders and the pins and arcs
+of the DAC timing view stay as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.3, run r25 (mW)
+     - release 2.0 target (mW)
+     - expected (mW)
+   * - partition
+     - 20.0
+     - 17.0
+     - 14.7
+   * - top, with four partitions and 16 SRAMs
+     - 242.4
+     - 228.0
+     - 221
+
+The partition outline stays at 77.760 by 125.28 um. Most gated registers
+lose their load multiplexers, so the synthesized cell area falls from 4,189
+to about 3,938 um2, and the partition stands at a lower utilization than in
+release 1.3.
+
+Register groups
+---------------
+
+In release 1.3 the partition's flops drew 10.27 mW of its 20.01 mW and its
+clk_tx tree buffers 3.35 mW (run r25). Most of the flops' power is internal
+power at the clock pin, which is drawn at every edge whether the flop loads
+or not. The duty of a group is the share of core cycles in which its gate
+enable is true, measured on the RTL over a steady stream of back-to-back
+blocks (run r27). The gearbox and delay line groups have one gate a
+sub-lane and each tail row has one, 22 gates a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - flops
+     - gate enable
+     - power in r25 (mW)
+     - duty
+     - saving (mW)
+   * - ``gearbox`` head word
+     - 992
+     - ``write_head`` or ``take``
+     - 1.490
+     - 0.470
+     - 1.03
+   * - ``gearbox`` second word
+     - 992
+     - ``write_second``, ``carry_second`` or ``take``
+     - 1.435
+     - 0.854
+     - 0.27
+   * - ``gearbox`` spill
+     - 224
+     - ``carry_spill``
+     - 0.302
+     - 0.048
+     - 0.39
+   * - ``skew_delay_line`` staged word
+     - 992
+     - ``word_stage``
+     - 1.471
+     - 0.250
+     - 1.54
+   * - ``skew_delay_line`` history and active offset
+     - 172
+     - ``rst`` or ``word_stage``
+     - 0.255
+     - 0.250
+     - 0.26
+   * - ``overlap_add`` first tail row
+     - 512
+     - ``tail_first_load``
+     - 0.672
+     - 0.016
+     - 0.92
+   * - ``overlap_add`` second tail row
+     - 512
+     - ``tail_second_load``
+     - 0.672
+     - 0.016
+     - 0.92
+   * - gated groups
+     - 4,396
+     -
+     - 6.297
+     -
+     - 5.33
+
+The saving is modelled on the r25 figures. A gated flop keeps its duty of
+its internal power, and so do the leaf buffers behind its gate, whose power
+is shared out by clock sinks. Where the enable is the register's whole load
+condition (staged word, history, tails), the load multiplexer goes away as
+well. The gearbox words keep theirs, since their per-slot write conditions
+stay. Each gate costs about the clock power of one flop of its group. The
+tails save more than their flops draw, because their share of the leaf
+buffers (0.26 mW each) is saved with them.
+
+The gated groups save about 5.3 mW, which leaves 14.7 mW a partition
+against the target of 17.0 mW. The model leaves out the tree above the
+leaf buffers, the enable logic and the energy of data changes in the
+cycles that load. A trial build with ICGx1 gates gave 14.8 mW in the
+sign-off's power check (run r27). The top counts each partition at its own
+figure, and the rest of the top (162.4 mW in r25) does not change with the
+gates, so four partitions at 14.7 mW give about 221 mW against 228.0 mW.
+
+Ungated registers
+-----------------
+
+Four groups of the partition load in every cycle of a steady stream and
+keep a free clock: the channel input data (512 flops, 1.30 mW), the
+overlap-add sums (544, 1.34 mW), the codes (256, 0.63 mW) and the word
+register on clk_dac (992, 0.50 mW). At the specified throughput they load
+in every cycle, the codes in 97% of them, so a gate would save almost
+nothing and would still add a level to the tree.
+
+The top's input and read registers (2,048 flops each) load in nearly every
+cycle for the same reason. The settings copy in ``config_shadow`` (0.12 mW)
+and the register file (0.08 mW) load rarely, but gating them could save at
+most about 0.2 mW, under 0.1% of the top. The top's clock tree script
+builds trees only on the nets that it names, so a gated net there would
+need a tree of its own. The top therefore has no clock gate.
+
+Clock gates
+-----------
+
+``clock_gate`` holds the kit's integrated clock gate ICGx4_ASAP7_75t_SL,
+and every gate of the partition is one of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``clk``
+     - input
+     - the partition's clk_tx
+   * - ``enable``
+     - input
+     - load condition of the group (Register groups)
+   * - ``test_enable``
+     - input
+     - the partition's ``scan_en``, which opens the gate
+   * - ``gclk``
+     - output
+     - clock of the group
+
+The latch of the gate is open while ``clk`` is low and holds ``enable`` or
+``test_enable``, and ``gclk`` is ``clk`` ANDed with the latched value. A
+change of the enable while ``clk`` is high reaches ``gclk`` only after the
+next falling edge, so ``gclk`` passes whole high phases of ``clk`` and
+never a glitch. In functional mode and in capture (``test_mode`` 1,
+``scan_en`` 0) each gate follows its enable, and in shift every gate is
+open (Scan).
+
+Every enable comes from registers through a few gates. ``word_stage`` and
+the tail loads are registers, and the gearbox conditions are logic of its
+fill registers and of registered controls (``word_stage``, ``word_flush``,
+``rst`` and the code valid and start). Each enable is checked against the
+gate's clock pin at the slow corner by the clock gating check, on the setup
+and hold arcs of the gate. The gate stands at the root of its group, so its
+clock pin is about 60 to 110 ps ahead of its registers' clock pins, and
+the enable path loses that much of the 888.9 ps cycle.
+
+Clock tree synthesis places each gate at the root of its group and balances
+the gated branches against the free sinks of clk_tx. The gates add one
+level to the partition's tree. In a trial build (run r27) its latency rose
+from 145.5 to 148.5 ps in release 1.3 to 158 to 176 ps in the clock tree
+report, and the partition's registers landed about 20 ps later. Groups
+split into gates of about 64 registers (72 gates) made the tree deeper
+still (173 to 200 ps), so each group keeps one gate at its root. The x4
+SLVT gate took the mean arrival of the partition's registers from 179 ps
+with an ICGx1 LVT gate to 167 ps. In the routed partition the gated and
+free groups land within about 20 ps of each other, against the 80 ps
+limit.
+
+With the partition's registers later, the spread of clk_tx across the
+levels (mid arrivals, limit 100 ps) reached 101.3 ps with the top's tree
+of release 1.3. The top's core tree therefore takes two SLVT delay cells
+at its root (BUFx12_ASAP7_75t_SL and BUFx16f_ASAP7_75t_SL), against an aim
+of 351 ps for its latest register on the clock step's estimate. In a trial
+build (run r27) this gave a spread of 95.4 ps at SS and 81.0 ps at FF, and
+a top insertion of 342.8 ps against 350 ps.
+
+The hold exception from the staging registers to the word register, two
+core cycles (Constraints), still holds with the gated staging clock. The
+gate passes a clock pulse to the staging registers only at an edge before
+which ``word_stage`` was set, so they still load only where the word phase
+becomes 3. The formal proof ``staging_hold`` (``make proofs``) is being
+extended to the gated staging registers, the reload after a resync, a flush
+or a reset included. Until that extension runs, the exception on the gated
+registers rests on the argument above.
+
 Scan
 ====
 
@@ -1149,7 +1361,12 @@ own top pins.
      - about 200
 
 In shift mode ``test_mode`` puts scan_clk on every flop through the root mux
-and the divider muxes. Shift leaves the counters and dividers at scanned
+and the divider muxes. Every clock gate of the partition is open in shift,
+because its test enable is ``scan_en``, and in capture it follows its
+enable (Clock gates). The latches inside the gates are not scan cells and
+stand in no chain. Release 2.0 builds the top from the RTL, so the two
+response registers of release 1.3 (Scan of release 1.3) are ordinary scan
+flops in the clk_cfg chain. Shift leaves the counters and dividers at scanned
 values (finding R8), so both resets must be applied after shift, as at
 power-up.
 
