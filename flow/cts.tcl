@@ -79,10 +79,13 @@ global_connect
 # faster cell last where the slower one passes it. The dividers and the branches that hang from
 # the entry stay where they are.
 if {$core_tree_latest > 0.0} {
+  if {![info exists core_tree_cells]} {
+    set core_tree_cells [list $clock_root_delay_cell $clock_root_fine_cell]
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   land_core_tree [root_net [lindex $clock_root_pins 0]] $core_tree_clock $clock_buffers \
-    [list $clock_root_delay_cell {*}$clock_root_fine_cell] $core_tree_latest 4
+    $core_tree_cells $core_tree_latest 4
 }
 
 # registers on a tree of their own land where the level aims them

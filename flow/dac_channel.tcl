@@ -168,9 +168,10 @@ set shift_hold_repair 1
 set shift_hold_margin 0
 # release 2.0's staging registers hang behind their clock gates, and at a margin of 0 the
 # sign-off read 98 of their paths into the word register 0.1 to 2.7 ps short in shift mode at FF
-# (run r27); a margin pads those that come near
+# (run r27), and flat timing across the levels read them 0.6 ps short with a margin of 6 ps,
+# since a partition's hold reads 4 to 6 ps worse there than alone; a margin pads those that come near
 if {$release_line == 2} {
-  set shift_hold_margin 6
+  set shift_hold_margin 10
 }
 set routed_input_pad_margin 0.0
 set clock_branch_derate {}

@@ -346,8 +346,7 @@ set core_tree_latest 344.0
 # slower one (24 ps): the aim moves up to 351 ps, since the own checks read the latest register
 # 6 to 10 ps earlier than the step's estimate in the trial builds of run r27
 if {$release_line == 2} {
-  set clock_root_delay_cell BUFx12_ASAP7_75t_SL
-  set clock_root_fine_cell BUFx16f_ASAP7_75t_SL
+  set core_tree_cells {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
   set core_tree_latest 351.0
 }
 # the tree put four SRAM clock pins 25 to 35 ps ahead of the registers' mean in one build and
