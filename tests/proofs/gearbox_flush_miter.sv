@@ -37,9 +37,12 @@ module gearbox_flush_miter
     .word_flush(word_flush)
   );
 
+  // test_enable is scan_en, held low because the miter compares the functional mode. In scan
+  // shift it holds every gate open and the buffers carry no words.
   gearbox u_reference (
     .clk(clk_tx),
     .rst(rst),
+    .test_enable(1'b0),
     .word_stage(word_stage),
     .word_flush(word_flush),
     .code_valid(code_valid),
@@ -55,6 +58,7 @@ module gearbox_flush_miter
   gearbox_mutant u_mutant (
     .clk(clk_tx),
     .rst(rst),
+    .test_enable(1'b0),
     .word_stage(word_stage),
     .word_flush(word_flush),
     .code_valid(code_valid),

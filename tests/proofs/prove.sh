@@ -8,8 +8,8 @@ work=${1:-$root/build/proofs}
 rm -rf "$work"
 mkdir -p "$work/rtl" "$work/mutants" "$work/tb/models"
 cp "$here"/*.sv "$here"/*.sby "$work"/
-cp "$root/tb/models/kit_cells.sv" "$work/tb/models/"
-for file in dac_pkg clock_mux reset_sync word_clock clock_generator gearbox channel_input; do
+cp "$root/tb/models/kit_cells.sv" "$root/tb/models/clock_gate_cells.sv" "$work/tb/models/"
+for file in dac_pkg clock_mux clock_gate reset_sync word_clock clock_generator gearbox skew_delay_line channel_input; do
   cp "$root/rtl/$file.sv" "$work/rtl/"
 done
 
@@ -44,6 +44,10 @@ make_mutant channel_input channel_input_limit_seven 2 \
 # loads the staging registers on the word clock's edge must fail
 make_mutant word_clock word_clock_early_stage 1 \
   's/word_stage <= ~word_sync & \(word_phase_next == 2\x27d2\);/word_stage <= ~word_sync & (word_phase_next == 2\x27d3);/'
+
+# and so must one whose staging gate opens at every core edge
+make_mutant skew_delay_line skew_delay_line_open_gate 1 \
+  's/(u_stage_gate \(\n\s*\.clk\(clk\),\n\s*)\.enable\(word_stage\)/$1.enable(1\x27b1)/'
 
 cd "$work"
 sby -f resync_pending.sby
