@@ -15,3 +15,6 @@ VERILATOR_BUILD_CMD = verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal
 
 # cell models from the kit's Liberty files
 MODEL_CMD = yosys -q
+
+# the simulator for the load duty runs, which choose their own seeds
+DUTY_SIM_CMD = poppy sim --threads $(CHECK_THREADS)
