@@ -329,7 +329,7 @@ model-tests:
 	python3 -m unittest discover -s model
 
 # formal proofs that the mutants surviving sign-off change no output, each with a bad variant
-# that must fail; the gearbox proof takes about ten minutes
+# that must fail; the gearbox proof takes about six minutes
 .PHONY: proofs
 proofs:
 	sh tests/proofs/prove.sh $(abspath $(BUILD_ROOT))/proofs

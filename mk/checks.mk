@@ -180,7 +180,7 @@ check-dividers-selftest:
 	  -- $(CHECKS_ROOT)/$@/verilator/Vdac_serializer_tb +test=dividers
 
 # scan shift through every chain of both levels, on the netlists with cell models from Liberty
-# Liberty gives the clock gate no function, so its module is taken from the project's own model
+# Liberty gives the clock gate no function, and the models leave it out, so the project's own model is added
 $(CELL_MODELS): $(LIBS_SLOW) tools/checks_tools.mk tb/models/clock_gate_cells.sv
 	mkdir -p $(@D)
 	$(MODEL_CMD) -p "$(foreach lib,$(LIBS_SLOW),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
@@ -222,3 +222,21 @@ check-reset-x-selftest:
 	  $(PYTHON) scripts/run_sim.py --name reset_x $(RESET_ARGUMENTS) --log $(CHECKS_ROOT)/$@/sim.log \
 	  --file-list $(CHECKS_ROOT)/$@/files.f --files $(patsubst %rtl/reset_sync.sv,$(CHECK_CASES)/reset_x/reset_sync.sv,$(RESET_FILES)) \
 	  -- $(SIM_CMD) -f $(CHECKS_ROOT)/$@/files.f --top reset_x_tb
+
+# power by unit and register group from a sign-off run's power reports, and the load duty of the
+# register groups on the workload runs of both benches (runs r27 and r29)
+POWER_REPORTS ?= $(BUILD_ROOT)/signoff
+POWER_OUT := $(BUILD_ROOT)/power
+.PHONY: power-breakdown load-duty
+
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power/breakdown.py $(POWER_REPORTS)/$(PARTITION)-2.0/report.json \
+	  $(POWER_REPORTS)/$(PARTITION)-2.0/power/instances.tsv > $(POWER_OUT)/breakdown_$(PARTITION).rst
+	$(PYTHON) scripts/power/breakdown.py $(POWER_REPORTS)/$(TOP)-2.0/report.json $(POWER_REPORTS)/$(TOP)-2.0/power/instances.tsv \
+	  --block $(PARTITION)=$(POWER_REPORTS)/$(PARTITION)-2.0/report.json --macro-mw fakeram7_64x256=3.0 \
+	  > $(POWER_OUT)/breakdown_$(TOP).rst
+
+load-duty:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power/load_duty.py --sim "$(DUTY_SIM_CMD)" --out $(POWER_OUT)/duty > $(POWER_OUT)/duty.rst

@@ -1,4 +1,4 @@
-"""Replace modules of a Verilog file with those of another file, by name."""
+"""Put the modules of one Verilog file into another, in place of those of the same name."""
 import re
 import sys
 
@@ -20,9 +20,10 @@ def main():
         sys.exit(f"replace_module: no module in {source}")
     present = modules(text)
     for name, body in replacements.items():
-        if name not in present:
-            sys.exit(f"replace_module: {name} is not in {target}")
-        text = text.replace(present[name], body)
+        if name in present:
+            text = text.replace(present[name], body)
+        else:
+            text = text.rstrip("\n") + "\n\n" + body + "\n"
     with open(target, "w") as handle:
         handle.write(text)
     print(f"replace_module: {', '.join(sorted(replacements))} taken from {source}")
