@@ -1148,10 +1148,14 @@ of the DAC timing view stay as in release 1.3.
      - 228.0
      - 221
 
-The partition outline stays at 77.760 by 125.28 um. Most gated registers
-lose their load multiplexers, so the synthesized cell area falls from 4,189
-to about 3,938 um2, and the partition stands at a lower utilization than in
-release 1.3.
+The partition outline stays at 77.760 by 125.28 um, the die of the routed
+partition of release 1.x. The staged word, the tails, the history and the
+spill lose their load multiplexers, so the synthesized cell area falls from
+4,189 to about 3,938 um2, and the partition stands at a lower utilization
+than in release 1.3, under the 56% ceiling. The power targets are consistent
+only while each partition stays under 16.4 mW: four partitions at 17.0 mW
+and the rest of the top at its 162.4 mW of release 1.3 would give
+230.4 mW.
 
 Register groups
 ---------------
@@ -1312,20 +1316,36 @@ limit.
 
 With the partition's registers later, the spread of clk_tx across the
 levels (mid arrivals, limit 100 ps) reached 101.3 ps with the top's tree
-of release 1.3. The top's core tree therefore takes two SLVT delay cells
-at its root (BUFx12_ASAP7_75t_SL and BUFx16f_ASAP7_75t_SL), against an aim
-of 351 ps for its latest register on the clock step's estimate. In a trial
-build (run r27) this gave a spread of 95.4 ps at SS and 81.0 ps at FF, and
-a top insertion of 342.8 ps against 350 ps.
+of release 1.3 (run r27). In release 2.0 the top's core tree takes its
+delay cells from the SLVT buffers BUFx12_ASAP7_75t_SL and
+BUFx16f_ASAP7_75t_SL, about 19 ps each on the clock step's estimate against
+24 ps for the LVT cell, and aims its latest register at 351 ps on that
+estimate. The aim lies above the 350 ps limit because the routed top read
+its latest register 4 to 7 ps earlier than the estimate in the trial builds
+of run r27. The limit is judged on the routed layout by the own insertion
+check, not by the aim. The shaper input registers keep the LVT cells of
+their own tree. The clock gate pins are not sinks of any skew or insertion
+figure, which count register clock pins alone.
+
+The gates and the later partition take most of the room that release 1.3
+had between the spread and the top's insertion limit (76.3 ps and 339.6 ps
+in run r25). Both margins are thin in release 2.0, and a change to either
+layout can move the top's delay cells by one step. The README gives the
+figures of the release's own run.
 
 The hold exception from the staging registers to the word register, two
-core cycles (Constraints), still holds with the gated staging clock. The
-gate passes a clock pulse to the staging registers only at an edge before
-which ``word_stage`` was set, so they still load only where the word phase
-becomes 3. The formal proof ``staging_hold`` (``make proofs``) is being
-extended to the gated staging registers, the reload after a resync, a flush
-or a reset included. Until that extension runs, the exception on the gated
-registers rests on the argument above.
+core cycles (Constraints), still holds with the gated staging clock.
+``word_stage`` is a register, set one edge ahead of the edge at which the
+word phase becomes 3, and the staging registers of release 1.3 loaded at
+exactly the edges at which it was set. The gate latches ``word_stage`` while
+clk_tx is low before such an edge and passes that edge alone, so the gated
+registers load at the same edges and the function is unchanged. The formal
+proof ``staging_hold`` (``make proofs``) models the gate's latch and shows
+that the gated staging registers change only at a core edge where
+``word_stage`` was set, and never at a word clock edge or the core edge
+after one, with reset and ``word_sync`` free at every step, so the reload
+after a resync, a flush or a reset is covered. A bad variant whose staging
+gate is always open fails it.
 
 Scan
 ====
