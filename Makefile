@@ -263,8 +263,9 @@ signoff: release-2.0
 LINE_1_ROOT ?= $(BUILD_ROOT)/v1
 LINE_1_TARGETS := release-1.1 release-1.2 release-1.3 signoff-base signoff-eco signoff-1.3
 .PHONY: $(LINE_1_TARGETS) $(addprefix line-1-,$(LINE_1_TARGETS))
+# the source list is exported, so the line's own is given on the command line
 $(LINE_1_TARGETS):
-	$(MAKE) BUILD_ROOT=$(LINE_1_ROOT) RELEASE_LINE=1 line-1-$@
+	$(MAKE) BUILD_ROOT=$(LINE_1_ROOT) RELEASE_LINE=1 RTL_FILES="$(addprefix $(RELEASE_ROOT)/1.1/,$(RTL_NAMES_1))" line-1-$@
 
 line-1-release-1.1:
 	$(MAKE) LEVEL=$(PARTITION) finish views
