@@ -727,9 +727,14 @@ if {[catch {
   }
   verdict "scan synchronizers" "no chain holds or ends on one of the $synchronizers synchronizer flops" $faults
 
-  # every other flop on a chain
+  # every other flop on a chain; the latches of the clock gates are no scan cells (specification, Scan)
   set faults {}
+  set gates 0
   foreach inst $cells {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      incr gates
+      continue
+    }
     if {![[$inst getMaster] isSequential] || [is_synchronizer $inst]} continue
     if {![is_scan_flop $inst]} {
       lappend faults "[plain [$inst getName]] is neither a scan flop nor a synchronizer"
@@ -737,7 +742,7 @@ if {[catch {
       lappend faults "[plain [$inst getName]] is on no chain"
     }
   }
-  verdict "scan coverage" "[dict size $on_chain] scan flops on the chains, every other flop a synchronizer" \
+  verdict "scan coverage" "[dict size $on_chain] scan flops on the chains, every other flop a synchronizer, $gates clock gates" \
     $faults [dict size $on_chain]
 
   # partition chains through the top, on pin pairs above its own chains
