@@ -27,7 +27,7 @@ NAMED_CLASSES = [
     (re.compile(r"^port_buffer_\d+$"), "port buffers"),
     (re.compile(r"^dac\d_(data_\d+|clk)_buffer$"), "port buffers (DAC buses)"),
     (re.compile(r"^_\d+_$"), "synthesis logic (unnamed)"),
-    (re.compile(r"^remap\d+$"), "ECO remapped logic"),
+    (re.compile(r"^remap\d+$"), "logic rebuilt by repair (remap)"),
     (re.compile(r"^eco_\d+$"), "ECO cells"),
     (re.compile(r"^scan_(end|enable_leaf|enable_branch)_\d+$"), "scan enable tree and chain ends"),
     (re.compile(r"^spare_\w+$"), "spare cells"),

@@ -142,7 +142,9 @@ def main():
                         sys.exit(f"{level}: {scope} {group} loads {values['loads']} with seed {seed}, "
                                  f"{first[1][scope][group]['loads']} with seed {args.seeds[0]}")
         command, groups, windows = first
-        results[level] = {"command": " ".join(command), "seeds": args.seeds, "windows": windows, "groups": groups}
+        # the simulator is named in the tools' make include alone
+        shown = ["SIM"] + command[len(args.sim.split()):]
+        results[level] = {"command": " ".join(shown), "seeds": args.seeds, "windows": windows, "groups": groups}
 
     (out / "duty.json").write_text(json.dumps(results, indent=1) + "\n")
 
