@@ -12,6 +12,19 @@ dac_channel,setup_slack_ns,0.044349
 dac_channel,synth_cells,29979
 dac_channel,timed_endpoints,29236
 dac_channel,wire_length_um,147583
+dac_channel-2.0,cell_area_um2,4937.3
+dac_channel-2.0,core_area_um2,9335.87
+dac_channel-2.0,die_area_um2,9741.77
+dac_channel-2.0,excepted_endpoints,992
+dac_channel-2.0,exceptions,5
+dac_channel-2.0,hold_slack_ns,0.006142
+dac_channel-2.0,multicycles,2
+dac_channel-2.0,period_ns,0.888889
+dac_channel-2.0,power_mw,14.7692
+dac_channel-2.0,setup_slack_ns,0.066708
+dac_channel-2.0,synth_cells,27518
+dac_channel-2.0,timed_endpoints,29280
+dac_channel-2.0,wire_length_um,137972
 dac_channel-eco,cell_area_um2,5092.78
 dac_channel-eco,core_area_um2,9335.87
 dac_channel-eco,die_area_um2,9741.77
@@ -42,6 +55,23 @@ dac_serializer,setup_slack_ns,0.053274
 dac_serializer,synth_cells,17681
 dac_serializer,timed_endpoints,38856
 dac_serializer,wire_length_um,1.82191e+06
+dac_serializer-2.0,bench_cycles_per_block,64
+dac_serializer-2.0,bench_latency_cycles,83
+dac_serializer-2.0,bench_samples_per_block,1984
+dac_serializer-2.0,cell_area_um2,6047.04
+dac_serializer-2.0,core_area_um2,207221
+dac_serializer-2.0,die_area_um2,208222
+dac_serializer-2.0,excepted_endpoints,7960
+dac_serializer-2.0,exceptions,10
+dac_serializer-2.0,hold_slack_ns,0.006444
+dac_serializer-2.0,max_delays_ns,0.888889
+dac_serializer-2.0,multicycles,6
+dac_serializer-2.0,period_ns,0.888889
+dac_serializer-2.0,power_mw,224.47
+dac_serializer-2.0,setup_slack_ns,0.064516
+dac_serializer-2.0,synth_cells,17709
+dac_serializer-2.0,timed_endpoints,38868
+dac_serializer-2.0,wire_length_um,1.83913e+06
 dac_serializer-eco,bench_cycles_per_block,64
 dac_serializer-eco,bench_latency_cycles,83
 dac_serializer-eco,bench_samples_per_block,1984
