@@ -9,13 +9,102 @@ of the management bridge and the scan pins enter on the west edge. The four
 DAC buses, each with its forwarded word clock, leave on the east edge. No
 signal pin stands on the north or south edge. The ports and registers are
 specified in the interface specification, and the design in the
-specification. These notes describe release 1.3, which changes the top of
-release 1.2 in the metal layers alone. The Release 1.3 section gives the
-figures of run r25, which builds release 1.3 from a clean checkout. The
-sections after it were written for release 1.2, with the figures of run r20,
-whose layouts run r22 rebuilt byte for byte. Release 1.3 keeps that
-release's partition, outline, pins, placement, clock tree and power grid, so
-they hold for it too, except where the Release 1.3 section says otherwise.
+specification. These notes describe release 2.0, which lays out both levels
+again from the RTL of release 1.3 with clock gates in the partition, and
+keeps the outline, pins and pin orders of release 1.3. The Release 2.0
+section gives the figures of run r30, which builds and signs off release
+2.0 from a clean checkout. The sections after it were written for releases
+1.3 and 1.2, with the figures of runs r25 and r20. They hold for release 2.0
+where they describe the outline, the pins, the pin orders, the clocks at the
+ports, the resets and the DAC interface, and not where they describe the
+layout inside the outline, the spare cells or the changes of 1.2 and 1.3.
+
+Release 2.0
+===========
+
+Release 2.0 keeps the function of release 1.3, ID 0x4453_0003 included, and
+is laid out again at both levels from the RTL with clock gates in the
+partition (specification, Power). Its outline, ports, pin orders and the
+pins and arcs of the DAC timing view are those of release 1.3, so it drops
+into the place of release 1.3 with no change to the chip's wiring. The
+figures below are those of run r30, the sign-off of release 2.0 from a clean
+checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3 (r25)
+     - release 2.0 (r30)
+   * - power at TT on the workload, partition
+     - 20.0 mW
+     - 14.77 mW
+   * - power at TT on the workload, top with partitions and SRAMs
+     - 242.4 mW
+     - 224.47 mW
+   * - static drop, worst rail, partition / top
+     - 0.25% / 2.24%
+     - 0.44% / 1.66%
+   * - cell area, partition / top
+     - 5,092.8 / 5,792.8 um2
+     - 4,937.3 / 6,047.0 um2
+   * - partition utilization in the same outline
+     - 55.1%
+     - 53.4%
+   * - clock gates
+     - none
+     - 22 in each partition (ICGx4_ASAP7_75t_SL behind the ``clock_gate``
+       wrapper), none at the top
+   * - spare cells
+     - 45 in each partition, 87 left at the top
+     - none
+   * - response registers (``axi_rresp[1]``, ``axi_bresp[1]``)
+     - spare flops outside scan
+     - ordinary scan flops in the top's clk_cfg chain
+
+The chip's power budget can take the lower figures. The drop figures hold
+for the same bump plan as before (Power).
+
+Scan and test
+-------------
+
+Every clock gate has ``scan_en`` as its test enable, so every gate is open
+in shift and the chains shift on ``scan_clk`` through the gates. In capture
+(``test_mode`` high, ``scan_en`` low) the gates follow their functional
+enables. The gate latches are not scan cells, and a stuck-at fault on an
+enable shows as a register that loads too often or never. ``scan_en`` is not
+timed against the gates' latches when it changes between shift and capture,
+as it is not against the scan flops' own select, so the tester must hold it
+steady for a scan clock period around each change. Release 2.0 needs its
+own test patterns: its netlist differs from release 1.3's in every cell,
+and the two response registers are now in a chain, so they need no mask. The
+project has no pattern generator, so none of this was run.
+
+Views of release 2.0
+--------------------
+
+Both levels were laid out again, so the netlists, SPEF, Liberty values and
+GDS of release 2.0 are new. The views were compared with those of release
+1.3, which run r31 rebuilt from the same checkout's sources:
+
+.. list-table:: Views of release 2.0 against release 1.3 (runs r30 and r31)
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - LEF abstract
+     - byte-equal
+     - byte-equal
+   * - pin order
+     - every pin row equal
+     - every pin row equal
+   * - Liberty, SS, TT and FF
+     - new values
+     - the same pins, directions and arcs at every corner, new values
+   * - DAC timing view
+     -
+     - the same constraints; the window moved by under 2 ps
 
 Release 1.3
 ===========
@@ -1193,9 +1282,10 @@ rail every 10 um. Below them, the grid has M1 and M2 rails and M5 and M6
 straps of each rail every 5.4 um. M7 carries only the via stacks from M8 to
 M6, in the columns between the reserved bands. The partition's supply pins
 are its M5 straps (``VDD`` and ``VSS``, 0.216 um wide, one of each rail every
-5.4 um), which the top meets from M6 at every crossing. In release 1.2 the
-partition also has 230 VDD stubs on M4 at its west edge, which feed the ends
-of its VDD rails west of the first strap (Release 1.2, Layout changes).
+5.4 um), which the top meets from M6 at every crossing. Releases 1.2 and 1.3
+also have 230 VDD stubs on M4 at the partition's west edge, which feed the
+ends of its VDD rails west of the first strap (Release 1.2, Layout changes).
+Release 2.0 has no stubs.
 
 The drop analysis feeds the M9 straps from the chip's bumps, taken as
 voltage sources. Each bump stands over one strap of its rail and feeds it at
@@ -1232,18 +1322,27 @@ rest from the sustained workload of the testbench.
      - limit
      - measured, worst rail
      - run
-   * - top
+   * - top, release 2.0
      - 2.5%
-     - 2.24% (``VDD``)
-     - r17, sign-off of release 1.1
-   * - partition
+     - 1.66%
+     - r30
+   * - partition, release 2.0
+     - 0.5%
+     - 0.44%
+     - r30
+   * - top, release 1.3
+     - 2.5%
+     - 2.24% (``VDD``, 15.7 mV)
+     - r25
+   * - partition, releases 1.2 and 1.3
      - 0.5%
      - 0.246% (``VDD``, 1.72 mV), 0.240% (``VSS``, 1.68 mV)
-     - r20, sign-off of the partition of release 1.2
+     - r20, r25
 
-The partition's drop was 0.497% (``VDD``) in run r17. The top's figure is
-still that of run r17, because the top's sign-off of release 1.2 in run r20
-had not reported when these notes were written.
+The partition's drop was 0.497% (``VDD``) in release 1.1 (run r17), 0.25%
+with the stubs of releases 1.2 and 1.3, and is 0.44% in release 2.0, which
+has no stubs and draws less power. The top's drop falls with the
+partitions' power, from 2.24% in release 1.3 to 1.66% in release 2.0.
 
 Reset sequencing
 ================

@@ -2086,12 +2086,14 @@ Sources and build
 -----------------
 
 ``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` hold the sources of the
-newest release, 1.3. The sources of the earlier releases are made by
-reverse patches in ``eco/``: ``release_1.2.patch`` turns 1.3 into 1.2, and
-``release_1.1.patch`` turns 1.2 into 1.1. Make copies the sources to
-``build/release/1.2`` and ``build/release/1.1``, applies the patches in
-turn and regenerates each copy's test cases from its own model. Each
-release is built from its copy by one make target:
+newest release, 2.0, which the layout flow builds under ``build/``. The
+sources of the 1.x line are made by reverse patches in ``eco/``:
+``release_1.3.patch`` turns 2.0 into 1.3, ``release_1.2.patch`` turns 1.3
+into 1.2, and ``release_1.1.patch`` turns 1.2 into 1.1. Make copies the
+sources to ``build/release/1.3``, ``1.2`` and ``1.1``, applies the patches
+in turn and regenerates each copy's test cases from its own model. The 1.x
+line is built under ``build/v1`` with the flow settings it was built with
+(``RELEASE_LINE=1``), one make target a release:
 
 .. list-table::
    :header-rows: 1
@@ -2110,9 +2112,14 @@ release is built from its copy by one make target:
      - the functional ECO on release 1.1 (Engineering change 1.2)
      - routed databases equal to run r22's (``eco/release_1.2.txt``)
    * - 1.3
-     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``
+     - ``build/release/1.3``
      - the metal-only ECO on the top of release 1.2
-     - the top's routed database in ``build/dac_serializer/metal``
+     - the top's routed database in ``build/v1/dac_serializer/metal``,
+       equal to run r25's (run r31)
+   * - 2.0
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``
+     - the layout flow, both levels, with the settings of release 2.0
+     - routed databases in ``build/dac_channel`` and ``build/dac_serializer``
 
 The reverse patches hold only ``rtl/``, ``tb/`` and ``model/``; the test
 cases of each copy are written by its model.
@@ -2122,7 +2129,7 @@ Metal-only procedure
 
 The ECO is a chain of make stages from the top's routed database of release
 1.2 to a routed database, GDS, extracted parasitics and views in
-``build/dac_serializer/metal``:
+``build/v1/dac_serializer/metal``:
 
 #. Make rebuilds release 1.2 as above. Its final DEF must have the SHA-256
    of run r22's, kept in ``eco/release_1.2.txt``.
@@ -2214,6 +2221,6 @@ ports, pin shapes, pin order, outline, placement, base layers (every cell,
 fill included, in its place) and the clock tree. The only ``except`` entry
 names the spare flops, which join the clk_cfg tree as new sinks. Equivalence
 compares the final netlist with the resynthesised netlist of release 1.3,
-and the RTL checks and benches run on ``rtl/`` and ``tb/``. The partition is
-signed off by its release 1.2 configuration (``dac_channel-eco``) on the
+and the RTL checks and benches run on the copy of release 1.3's sources. The
+partition is signed off by its release 1.2 configuration (``dac_channel-eco``) on the
 unchanged layout.

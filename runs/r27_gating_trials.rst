@@ -189,6 +189,12 @@ latest register at SS (limit 350 ps).
      - 86.5 or 103.7
      - 348.0 or 346.6
      - not taken
+   * - T17
+     - spare cells at the top alone, partition of T13
+     - unchanged
+     - 110.4 / 91.7
+     - 335.2
+     - spread missed; not taken
 
 The gates add a level to the partition's clk_tx tree: the tree builder puts
 each gate about 60 ps down the tree and a root buffer and leaves behind it,
@@ -206,7 +212,8 @@ Not taken
 
 The partition's straps from the core's west edge (T14) moved the
 partition's registers 5 ps later and the spread over its limit, and spare
-cells (T15, T16) left at most 2 ps of the top's insertion margin. Both stay
+cells at both levels (T15, T16) left at most 2 ps of the top's insertion
+margin, and at the top alone (T17) moved the spread over its limit. Both stay
 out of release 2.0; its partition keeps the straps of release 1.x without
 the stubs of release 1.2, and neither level has spare cells (README, Open
 items).

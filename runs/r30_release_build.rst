@@ -65,6 +65,10 @@ word clocks at the four ``dac<n>_clk`` pins lie within 4.0 / 3.5 ps. The
 DAC window leaves at least 671.6 ps of hold margin and 920.3 ps of setup
 margin. Read late against early, the latest partition register and the
 earliest top register are 136.0 / 105.8 ps apart (124.8 / 101.3 ps in r25).
+``scripts/input_hold_cells.py`` counts at most one hold cell (pad or hold
+repair cell) on each shaper input: 1,869 inputs with one and 179 with none
+(1,741 and 307 in r25); 282 inputs also carry a setup or slew repair cell
+behind the HB3xp67 port buffer (484 in r25).
 
 Power before and after
 ----------------------

@@ -355,3 +355,80 @@ record beside this table.
      - 0
      - 5,092.8 (partition); 5,792.8 (top cells)
      - r26_release.rst
+   * - r27
+     - 0b36eca to c27d545
+     - both
+     - release 2.0: power breakdown of release 1.3 and the load duties;
+       trial builds of the clock gates and of the top's tree, read by the
+       own clock and timing checks (T1 to T17)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,931.9 (partition, T13)
+     - r27_gating_trials.rst
+   * - r28
+     - 99a73b2
+     - both
+     - release 2.0: first ``make signoff`` from a clean checkout; partition
+       PASS, top FAIL on hold at FF into three SRAM data inputs; flat
+       timing, spread and scan shift checks failed or did not run
+     - +67.3 (partition); +42.9 (top)
+     - 0
+     - +1.8 (partition, shift, FF); -4.8 (top, FF)
+     - 0
+     - 0
+     - 4,931.9 (partition); 5,779.0 (top cells)
+     - r28_first_signoff.rst
+   * - r29
+     - 89d68b1
+     - both
+     - release 2.0: ``make signoff`` from a clean checkout; partition PASS,
+       the disk filled during the top's DRC and its sign-off stopped with
+       an error; the own checks read the layouts of r30 to 0.1 ps
+     - +66.7 (partition)
+     - 0
+     - +6.1 (partition, shift, FF)
+     - 0
+     - 0
+     - 4,937.3 (partition)
+     - r30_release_build.rst
+   * - r30
+     - 60d06fe
+     - both
+     - release 2.0: ``make signoff`` from a clean checkout with
+       ``--record``; both sign-offs PASS with the power goals, every own
+       check passes
+     - +66.7 (partition); +64.5 (top)
+     - 0
+     - +6.1 (partition, shift, FF); +6.4 (top, FF)
+     - 0
+     - 0
+     - 4,937.3 (partition); 6,047.0 (top cells)
+     - r30_release_build.rst
+   * - r31
+     - 60d06fe
+     - both
+     - release 1.3: ``make release-1.3`` from a clean checkout; the 1.x
+       line rebuilt from the reverse patches, top final DEF byte-equal to
+       r25's; views of release 2.0 compared with those of 1.3
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r31_release_13_rebuild.rst
+   * - r32
+     - 60d06fe
+     - both
+     - release 2.0: ``signoff run --release`` for ``dac_channel_2.0`` and
+       ``dac_serializer_2.0`` on the r30 build
+     - +66.7 (partition); +64.5 (top)
+     - 0
+     - +6.1 (partition); +6.4 (top)
+     - 0
+     - 0
+     - 4,937.3 (partition); 6,047.0 (top cells)
+     - r32_release.rst

@@ -11,7 +11,7 @@ codes, delays each of its four DAC sub-lanes by a programmable offset and
 packs the samples into 124-sample words on its own /4 word clock. An
 AXI4-Lite register file on the /2 clock sets the scaling and offsets.
 
-![Routed top level of release 1.3 with the four partitions on the east edge, run r25](runs/images/r25_dac_serializer.png)
+![Routed top level of release 2.0 with the four partitions on the east edge, run r30](runs/images/r30_dac_serializer.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the hand-off in
@@ -20,150 +20,137 @@ their covering tests in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Release 1.3 is signed off at both levels, and every target of the
-specification is met. It answers AXI4-Lite accesses above the register map
-(byte addresses 0x20 to 0xFF) with SLVERR and reads ID revision 3. It is made
-in the metal layers alone on the routed top of release 1.2, with 18 of the
-105 spare cells that release 1.2 placed, and keeps the partition of release
-1.2 as it is (specification, Engineering change 1.3). `rtl/`, `tb/`,
-`model/` and the cases hold release 1.3; make derives the sources of
-releases 1.2 and 1.1 from them by reverse patches and rebuilds all three
-releases (Building and testing). Run r25, `make signoff` from a clean
-checkout of commit 1d26850, rebuilt release 1.1 and checked it against run
-r17, made release 1.2 and checked it against run r22 byte for byte, made the
-metal-only change and gave SIGNOFF PASS for `dac_channel-eco` (the
-partition, unchanged since release 1.2) and `dac_serializer-metal`, with
-timing at every corner of both modes, gate simulations, equivalence with
-the resynthesised netlist and the RTL of release 1.3, the frozen base layers, DRC,
-LVS and static drop included, and every own check passed. Release 1.3 is
-made from that build, and its `--release` run (r26) gives SIGNOFF PASS at
-both levels (Releases).
+Release 2.0 is signed off at both levels, and every target of the
+specification is met. It keeps the function of release 1.3 (ID revision 3,
+SLVERR above the register map) and is laid out again at both levels from
+the RTL, with 22 clock gates in each partition on the gearbox buffers, the
+staged word, the delay history and the overlap tails (specification,
+Power). Its outline, ports, pin orders and the pins and arcs of the DAC
+timing view are those of release 1.3 (run r31). Run r30, `make signoff`
+from a clean checkout of commit 60d06fe, built both levels from an empty
+build and gave SIGNOFF PASS for `dac_channel-2.0` and `dac_serializer-2.0`,
+with the power goals of release 2.0, timing at every corner of both modes,
+gate simulations, equivalence, DRC, LVS and static drop included, and every
+own check passed. Its `--release` run is r32 (Releases). `rtl/`, `tb/` and
+`model/` hold release 2.0; make derives the sources of releases 1.3, 1.2
+and 1.1 from them by reverse patches, and `make release-1.3` from a clean
+checkout rebuilt release 1.3's top byte for byte (run r31).
 
 Each figure names the run that made it, and `runs/runs.rst` gives the
-commit of each run. Every figure of r25 comes from that one run. The
-partition's layout is release 1.2's, which runs r20 and r22 built byte for
-byte alike.
+commit of each run.
+
+| figure | release 1.3 (r25) | release 2.0 goal | release 2.0 | run |
+|---|---|---|---|---|
+| `dac_channel` power, TT, workload | 20.0 mW | at most 17.0 mW | 14.77 mW | r30 |
+| `dac_serializer` power, partitions and SRAMs included | 242.4 mW | at most 228.0 mW | 224.47 mW | r30 |
+| `dac_channel` cell area, utilization | 5,092.8 um2, 55.1% | | 4,937.3 um2, 53.4% | r30 |
+| `dac_serializer` cell area (top cells), utilization | 5,792.8 um2, 33.9% | | 6,047.0 um2, 34.1% | r30 |
 
 | target (specification) | limit | `dac_channel` | `dac_serializer` | run |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +43.8 ps | +53.5 ps | r25 |
-| hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | +3.8 ps (shift, FF) | +4.7 ps (FF, clk_cfg crossing) | r25 |
-| flat timing across the levels, both modes, setup at SS, hold at SS and FF | 0 ps | | setup +43.2 ps; hold +27.4 / +4.9 ps func SS / FF, +21.1 / +5.9 ps shift SS / FF | r25 |
-| SLVT share of cells | 35% | 4.9% | 27.3% | r25 |
-| partition utilization, outline (goal 9,750 um2) | 56% | 55.1%, 9,741.8 um2 | | r25 |
-| channels between partitions | 12 um | | 10.8 um | r25 |
-| skew within a partition (clk_tx, clk_dac) | 80 ps | 5.1 ps, 2.5 ps | | r25 |
-| clk_tx skew across the levels, SS / FF (mid arrivals) | 100 ps | | 76.3 / 69.4 ps | r25 |
-| skew at crossing flop pairs, clk_cfg and clk_dac against clk_tx, SS | 100 ps | | 66.4 ps, 59.9 ps | r25 |
-| clk_tx insertion to top flops | 350 ps | | 339.6 ps | r25 |
-| clk_tx insertion to partition flops, from the top's port | 595 ps | 394.9 ps | | r25 |
-| clk_cfg insertion | 420 ps | | 266.8 ps | r25 |
-| clk_dac insertion, from the top's port | 714 ps | 455.3 ps | | r25 |
-| word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 2.6 / 2.3 ps | r25 |
-| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.25% | 2.24% | r25 |
-| DAC timing at the pins, hold and setup margin, worst channel and corner | 250 ps, 1.6 ns | | 651.6 ps, 926.8 ps | r25 |
-| hold cells on a shaper input (pads and repair hold cells) | 1 | | at most 1 | r17; placement kept by the frozen checks of r22 and r25 |
-| cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r25 |
-| latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r25 |
-| divider phases after every reset and resync, words aligned | pass | | pass | r25 |
-| scan shift through every chain | pass | 8 chains | 40 chains | r25 |
-| placed cells (specification, Sizes) | 35,050 / 46,250 | 35,173 | 46,406 | r25 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r25 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 3% uncertainty | 0 ps | +66.7 ps | +64.5 ps | r30 |
+| hold at SS, TT and FF, 8 ps uncertainty, both modes | 0 ps | +6.1 ps (shift, FF) | +6.4 ps (func and shift, SS and FF) | r30 |
+| flat timing across the levels, both modes, setup at SS, hold at SS and FF | 0 ps | | setup +60.0 ps; hold +6.6 / +5.3 ps func SS / FF, +6.6 / +3.3 ps shift SS / FF | r30 |
+| SLVT share of cells | 35% | 3.8% | 28.3% | r30 |
+| partition utilization, outline (goal 9,750 um2) | 56% | 53.4%, 9,741.8 um2 | | r30 |
+| channels between partitions | 12 um | | 10.8 um | r30 |
+| skew within a partition (clk_tx, clk_dac) | 80 ps | 21.8 ps, 2.7 ps | | r30 |
+| clk_tx skew across the levels, SS / FF (mid arrivals) | 100 ps | | 84.9 / 72.3 ps | r30 |
+| skew at crossing flop pairs, clk_cfg and clk_dac against clk_tx, SS | 100 ps | | 91.8 ps, 46.6 ps | r30 |
+| clk_tx insertion to top flops | 350 ps | | 345.2 ps | r30 |
+| clk_tx insertion to partition flops, from the top's port | 595 ps | 417.1 ps | | r30 |
+| clk_cfg insertion | 420 ps | | 245.7 ps | r30 |
+| clk_dac insertion, from the top's port | 714 ps | 454.1 ps | | r30 |
+| word clock spread at the four `dac<n>_clk` pins, SS / FF | 50 ps | | 4.0 / 3.5 ps | r30 |
+| static IR drop per rail (0.5% partition, 2.5% top) | 3% | 0.44% | 1.66% | r30 |
+| DAC timing at the pins, hold and setup margin, worst channel and corner | 250 ps, 1.6 ns | | 671.6 ps, 920.3 ps | r30 |
+| hold cells on a shaper input (pads and hold repair cells), `scripts/input_hold_cells.py` | 1 | | at most 1 (1,869 inputs with one, 179 with none) | r30 |
+| cycles per block, samples per block | 64, 1,984 | | 64, 1,984 | r30 |
+| latency of a block's first entry, worst word phase | 84 cycles | | 83 cycles | r30 |
+| divider phases after every reset and resync, words aligned | pass | | pass | r30 |
+| scan shift through every chain, clock gates in the chains' clocks | pass | 8 chains | 40 chains | r30 |
+| placed cells (specification, Sizes) | 35,050 / 46,250 | 33,852 | 46,132 | r30 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | r30 |
 
-The metal-only change of release 1.3 at the top, as the sign-off's frozen
-check, the stage's reports and `eco/spare_map.txt` give it:
+Power by register group in each partition, from the sign-off's power
+reports (`make power-breakdown`, runs r25 and r30):
 
-| figure | release 1.3 | run |
-|---|---|---|
-| changed endpoints | read data bit 0 (ID), `axi_rresp[1]`, `axi_bresp[1]`, two new response registers | r25 |
-| cells added, removed, resized, moved | 0, 0, 0, 0 | r25 |
-| base layers (cells, places, fill) | unchanged | r25 |
-| nets rerouted | 39 | r25 |
-| spare cells used, by cluster | 18: `regfile` 9, `input` 8, `read` 1 | r25 |
-| spare cells left at the top | 87; none of SDFHx1, INVx2 or NOR2x1 in `regfile` and `input` | r25 |
-| wires of the change (half perimeter of each net's box) | 961 um | r25 |
-| setup slack of the new paths at SS: read data bit 0, into the response registers, at the response ports | +54.6 ps; +422.5 / +538.3 ps (read / write); +517.1 / +521.1 ps (`axi_rresp[1]` / `axi_bresp[1]`) | r25 |
-| worst setup / hold at the top, release 1.2 / 1.3 (each mode and corner in `runs/r25_release_build.rst`) | setup +54.3 / +53.5 ps (func, SS); hold +3.0 / +4.7 ps (func, FF), +7.3 / +7.4 ps (shift, FF) | r22, r25 |
+| group | flops | release 1.3 (mW) | release 2.0 (mW) | gate enable |
+|---|---|---|---|---|
+| gearbox head word | 992 | 1.490 | 0.702 | `write_head` or `take` |
+| gearbox second word | 992 | 1.435 | 1.051 | `write_second`, `carry_second` or `take` |
+| gearbox spill | 224 | 0.302 | 0.027 | `carry_spill` |
+| skew delay line staged word | 992 | 1.471 | 0.552 | `word_stage` |
+| delay history and active offset | 172 | 0.255 | 0.096 | `rst` or `word_stage` |
+| overlap tails, first and second row | 1,024 | 1.344 | 0.340 | their loads |
+| the 22 clock gates | | | 0.046 | |
+| clk_tx and clk_dac tree buffers | | 3.50 | 2.01 | |
+| ungated registers (sum, input, codes, word register) | 2,304 | 3.763 | 3.748 | none |
+| hold cells | | 0.398 (4,003 cells) | 0.432 (5,326 cells) | |
+| partition total | | 20.0 | 14.77 | |
 
-The ECO of release 1.2, as the sign-off's frozen check and the stages'
-reports give it:
-
-| figure | `dac_channel` | `dac_serializer` | run |
-|---|---|---|---|
-| changed cones (endpoints whose function changed) | 124 word register sign bits | read data bits 0 and 1 | r22 |
-| cells added (patch, spare, hold) | 162 (0, 45, 117) | 120 (10, 105, 5) | r22 |
-| cells removed, resized, moved | 0, 0, 0 | 12, 0, 0 | r22 |
-| nets rerouted | 706 | 89 | r22 |
-| spare cells, area | 45, 5.03 um2 (3 clusters) | 105, 11.74 um2 (7 clusters) | r22 |
-| power grid stubs on the west rail ends | 230 on M4 | none | r22 |
-| power at TT on the workload, r17 / r22 | 20.0 / 20.0 mW | 242.4 / 242.4 mW | r17, r22 |
-
-Paths that touch the SRAMs rest on the SRAM's typical-only timing view, so
-their figures are estimates.
+At the top, release 2.0 saves 17.9 mW, of which 21.0 mW come from the four
+partitions; the top's own cells draw 66.0 mW against 63.0 mW (r25, r30),
+and the SRAMs are counted as before.
 
 ## Open items
 
 `signoff/pending` is empty. These weaknesses are known and left as they
 are:
 
-* The skew targets are held on mid arrivals, the mean of the early and late
-  arrival at each clock pin. Read late against early, the latest partition
-  register and the earliest top register were 124.6 ps apart at SS and
-  101.2 ps at FF in r17, over the 100 ps; both ECOs kept the clock trees.
-  Timing across the levels is judged with the derates by the flat timing
-  check, which passes.
-* Several margins stay thin: the partition's hold in shift mode at FF
-  (+3.8 ps, staging register to word register), the top's hold at FF
-  (+4.7 ps, a clk_cfg crossing), and flat hold at FF (+4.9 and +5.9 ps),
-  all in r25.
-* The partition's static drop is mended in the ECO by power stubs on the
-  west rail ends (0.50% in r17, 0.25% in r22); its cause, clock leaf
-  buffers of the 64-flop clusters on those rail ends, stays until the next
-  layout, and the sign-off's DRC samples windows, so part of the west strip
-  where the stubs stand was not checked by the deck (run r19).
-* Each shaper input passes an HB3xp67 port buffer at the port and, on 1,715
-  inputs, a pad. The port buffer's weak drive on the wire to its register
-  took a slew or setup repair buffer on 484 inputs (r16).
+* Three clock margins of release 2.0 are thin: the top's latest register at
+  345.2 ps against 350, the clk_tx spread across the levels at 84.9 ps
+  against 100, and the skew of the clk_cfg crossing pairs at 91.8 ps against
+  100 (66.4 ps in r25), all at SS in r30. The clock gates put the partition's
+  registers about 20 ps later, and the trial builds of run r27 moved both
+  figures by up to about 10 ps from one layout to the next, through the
+  quantized delay cells at the top's roots. A change to either layout must
+  be checked against both.
+* Read late against early, the latest partition register and the earliest
+  top register are 136.0 and 105.8 ps apart at SS and FF (r30), against
+  124.8 and 101.3 ps in release 1.3 (r25) and the 100 ps of the mid-arrival
+  target. Timing across the levels is judged with the derates by the flat
+  timing check, which passes.
+* The partition's static drop is 0.44% against its 0.5% share (r30). Its
+  M5 straps still start 2.7 um inside the core's west edge, and release 2.0
+  has no stubs on the west rail ends. Straps from the edge (trial T14 of
+  r27) moved the partition's registers 5 ps later and the spread over its
+  limit, so they were not taken.
+* Release 2.0 has no spare cells. Seeding them at both levels (T15, T16 of
+  r27) left at most 2 ps of the insertion margin, and at the top alone (T17)
+  missed the spread, so a metal-only change of release 2.0 has no spare
+  cell to use.
+* The shaper inputs keep the HB3xp67 port buffer of release 1.x, whose weak
+  drive took a setup or slew repair cell on 282 inputs (484 in r25), and no
+  cell was swapped back from SLVT to LVT (SLVT share 28.3% at the top,
+  3.8% in the partition). Neither was tried, since either change moves
+  the top's tree and the thin margins above.
+* `scan_en` is the clock gates' test enable and is held by case analysis in
+  both modes, so its change between shift and capture is not timed against
+  the gates' latches, as it is not against the scan flops' own select; the
+  integration notes ask the tester to hold it for a scan clock period. The
+  gates' enable faults, like every test pattern, were not generated: the
+  project has no pattern generator.
+* The gearbox proof models each latch-based gate as a clock enable on
+  clk_tx, which its staging counterpart checks with the latch modelled; no
+  proof covers scan mode (test enable high), and the tail and history gates
+  are covered by the sign-off's equivalence check with `scan_en` at 0 and
+  by the benches, not by a proof of their own.
 * The floorplan check's summary line of the chain count gives the planned
   figures in brackets even where it fails.
-* Both ECOs find their changed cones on random patterns (4,096 in release
-  1.2, 32,768 in release 1.3), which are no proof, and release 1.3 picks
-  the function of read data bit 0 from those patterns too, with the input
-  values that no pattern reached set to keep it unate. The sign-off's
-  equivalence and RTL checks prove the result.
-* The ECO configurations carry the levels' limits and a `[frozen]` table.
-  The ECOs' own targets (the changed cones and spare counts of
-  `eco/expected.txt`, the committed spare map, no start cell moved, and at
-  release 1.3 no cell added and the flow's slew, capacitance and fanout
-  limits) are held by the ECO stages, which fail otherwise, not by the
-  sign-off command.
-* 17 spare flops (12 in the partitions, 5 at the top) still have their
-  clock pins tied low, so chip-level clock and scan checks must leave them
-  out, as the own checks do. The two that release 1.3 uses are clocked on
-  clk_cfg and are in no scan chain: test patterns must treat them as
-  unknown sources, mask `axi_rresp[1]` and `axi_bresp[1]`, and be made again
-  for release 1.3, since read data bit 0 now captures 1 after a read
-  handshake of address 0. Scan observes none of the 18 connected spare
-  cells' stuck-at faults. The project has no pattern generator, so none of
-  this was run.
-* The spare clusters on the west strip (`regfile`, `input`) have no flop,
-  inverter or NOR2 left. A further metal-only change that needs a register
-  near the AXI or shaper ports would take it from the `read` or a `channel`
-  cluster, 200 to 270 um away; at clk_cfg the write response register
-  reached its port through a spare buffer over 184 um with 521 ps to spare (r25), but no shaper
-  input path at 1,125 MHz could afford that. The partitions' 45 spare cells
-  each are all left.
+* Power at the top counts each SRAM by its Liberty and 3 mW assumed, and the
+  activity comes from a run without cell delays, so glitch power is left
+  out of every power figure.
 
 Mutant survivors, which the sign-off's mutant check counts within its bars:
-partition survivor 106 and top survivor 92 in r25, the partition's and one of
-the top's two of releases 1.1 and 1.2; top survivor 0 of those releases was
-proved equivalent by the sign-off's own proof in r25. No mutant of the new
-response logic survived; r25's draw held none there, and a second draw in
-r24 held one, which the bench caught. None can
+partition survivor 106 and top survivor 92 in r30, as in the releases
+before; r30 lists no other survivor, and top survivor 0 of the earlier
+releases is kept below with its proof. None can
 be killed by a test, because none changes an output from a start of zeros
 under any input sequence. The sign-off's own proof of each stops undecided,
 so they stay survivors in its list. Each is proved equal to the RTL by `make
-proofs` (`tests/proofs`, runs r14 and r15), which also shows a
+proofs` (`tests/proofs`, runs r14 and r15, and again for release 2.0 with
+the gates), which also shows a
 counterexample for one bad variant of each:
 
 * Partition, survivor 106: the gearbox's row accept without the
@@ -196,6 +183,24 @@ counterexample for one bad variant of each:
   module with every input free.
 
 ## Releases
+
+Release 2.0 is made from commit 60d06fe, whose clean checkout run r30 built
+and signed off with `--record` (both levels SIGNOFF PASS, every own check
+passed). Run r32 then ran `signoff run signoff/NAME.toml --release` for
+`dac_channel_2.0` and `dac_serializer_2.0` on the same build and checkout,
+against the record in `runs/signoff.csv` that r30 wrote. The commits after
+60d06fe change the records, the documents and the project's own scripts,
+none of which the layouts read: commit de0de7e leaves the clock gates out of
+the floorplan check's scan coverage, which had failed CI's two floorplan
+parts on 60d06fe, and later commits rename a row of the power breakdown and
+add the count of hold cells on the shaper inputs. Commit 594b0e9, before
+60d06fe, lets `make release-1.3` build the 1.x line from its own sources;
+run r31 rebuilt release 1.3 from a clean checkout of 60d06fe byte for byte.
+
+| level | verdict, r30 (`--record`) | verdict, r32 (`--release`) |
+|---|---|---|
+| `dac_channel-2.0` | SIGNOFF PASS: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record | SIGNOFF PASS: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults |
+| `dac_serializer-2.0` | SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, faults |
 
 Release 1.3 is made from commit 1d26850, whose clean checkout run r25
 built and signed off with `--record`. It changes the top alone, in the metal
@@ -256,39 +261,37 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It makes the sources of releases 1.2 and 1.1, runs the sign-off command's
-lock, design, bench, coverage and mutant checks of releases 1.1 and 1.2 at
-both levels and of release 1.3 at the top, the partition's flow of release
-1.1 from an empty build through global placement and the scan stitch, the
-equivalence proof of that netlist against its RTL, the early constraint and
-tap checks on both placed levels, and the floorplan check with its
-self-test. It took 9.4 minutes on 15 cores on commit 4ff4531, with an empty
-HOME and nothing else running.
+It makes the sources of releases 1.3, 1.2 and 1.1, runs the sign-off
+command's lock, design, bench, coverage and mutant checks of release 2.0
+and release 1.2 at both levels and of release 1.3 at the top, the
+partition's flow of release 2.0 from an empty build through global
+placement and the scan stitch, the equivalence proof of that netlist
+against its RTL, the early constraint and tap checks on both placed levels
+of release 2.0, and the floorplan check with its self-test. Release 1.1's
+benches are those of 1.2 but for the changed cones and are left out.
 
 | command | result |
 |---|---|
-| `make signoff` | release 1.3: both levels of release 1.1 from an empty build, the ECO of each level to release 1.2, the metal-only change of the top, the hand-off views, the whole sign-off of `dac_channel_eco` and `dac_serializer_metal`, then every own check on the layouts of release 1.3; fails unless both give SIGNOFF PASS and every check passes (49 minutes in r25 with `THREADS=8`) |
-| `make signoff-eco` | the same for release 1.2, with both ECO configurations |
-| `make signoff-base` | the same for release 1.1, with its own configurations |
-| `make release-1.1`, `release-1.2`, `release-1.3` | one release's layouts and hand-off views, each from the one before |
-| `make release-sources` | the sources of releases 1.2 and 1.1 in `build/release`, from `rtl/`, `tb/`, `model/` and the reverse patches, each copy with the cases of its own model |
-| `make LEVEL=dac_channel eco` | the partition's ECO of release 1.2: its synthesis, the start check against r17, the changed cones, the ECO stages, GDS and views under `build/dac_channel/eco` |
-| `make LEVEL=dac_serializer eco` | the top's ECO of release 1.2, after the partition's, under `build/dac_serializer/eco` |
-| `make LEVEL=dac_serializer metal` | release 1.3: the synthesis of `rtl/`, the start check against r22, the changed cones, the spare map (which must equal `eco/spare_map.txt`), the metal stage, GDS and parasitics under `build/dac_serializer/metal` |
-| `make LEVEL=dac_serializer metal-map-update` | the derived spare map copied to `eco/spare_map.txt`, after a change of the cones |
-| `make eco-handoff`, `make metal-handoff` | the top's views, the pin orders and the DAC timing view of release 1.2 or 1.3 |
-| `make eco-checks`, `make metal-checks` | the own checks on the layouts of release 1.2 or 1.3 |
-| `make eco-expected-selftest` | the ECO stages' checks of changed cones, spare cells and the spare map, on bad copies |
-| `make handoff` | release 1.1's layouts and views, the pin orders and the DAC timing view |
-| `make LEVEL=dac_channel finish views` | the partition of release 1.1 to GDS, with its LEF, Liberty (SS, TT, FF and shift mode), SPEF, netlist and SDC under `build/dac_channel/views` |
-| `make LEVEL=dac_serializer finish` | the top of release 1.1 to GDS with the partitions as macros, building the partition first |
-| `make checks` | the project's own checks of the targets that sign-off does not measure, on release 1.1's databases |
+| `make signoff` | release 2.0: both levels from `rtl/` to GDS with the hand-off views, the whole sign-off of `dac_channel_2.0` and `dac_serializer_2.0`, then every own check; fails unless both give SIGNOFF PASS and every check passes (48 minutes in r30 with `THREADS=8`) |
+| `make release-2.0` | release 2.0's layouts and hand-off views |
+| `make release-1.1`, `release-1.2`, `release-1.3` | one release of the 1.x line under `build/v1`, each from the one before (14 minutes for 1.3 in r31) |
+| `make signoff-1.3`, `signoff-eco`, `signoff-base` | release 1.3, 1.2 or 1.1 built under `build/v1` and signed off by its own configurations, with the own checks on its layouts |
+| `make release-sources` | the sources of releases 1.3, 1.2 and 1.1 in `build/release`, from `rtl/`, `tb/`, `model/` and the reverse patches, each copy with the cases of its own model |
+| `make LEVEL=dac_channel finish views` | the partition of release 2.0 to GDS, with its LEF, Liberty (SS, TT, FF and shift mode), SPEF, netlist and SDC under `build/dac_channel/views` |
+| `make LEVEL=dac_serializer finish` | the top of release 2.0 to GDS with the partitions as macros, building the partition first |
+| `make handoff` | the top's views, the pin orders and the DAC timing view |
+| `make checks` | the project's own checks of the targets that sign-off does not measure, on release 2.0's databases |
 | `make checks-selftest` | each own check run on a bad input, passing only when the check fails |
+| `make power-breakdown`, `make load-duty` | power by unit and register group from the sign-off's power reports, and each register group's load duty on the workload runs |
 | `make cell-counts` | each level's placed cells by origin |
 | `make cases` | the test cases, regenerated by the reference model |
-| `make proofs` | the formal proofs that the surviving mutants change no output, and of the word staging hold exception (about 12 minutes) |
-| `signoff run signoff/dac_serializer_metal.toml` | the whole sign-off of the top of release 1.3 (34 minutes in r26) |
-| `signoff run signoff/dac_channel_eco.toml` | the whole sign-off of the partition of releases 1.2 and 1.3 (4 minutes in r26) |
+| `make proofs` | the formal proofs that the surviving mutants change no output, and of the word staging hold exception with the gated staging registers (about 6 minutes) |
+| `signoff run signoff/dac_serializer_2.0.toml` | the whole sign-off of the top of release 2.0 (34 minutes in r30) |
+| `signoff run signoff/dac_channel_2.0.toml` | the whole sign-off of the partition of release 2.0 (6 minutes in r30) |
+
+The ECO stages of releases 1.2 and 1.3 (`make LEVEL=... eco`, `metal`,
+`eco-handoff`, `metal-handoff`, `eco-checks`, `metal-checks`) run inside the
+1.x targets above, with `BUILD_ROOT=build/v1 RELEASE_LINE=1`.
 
 `build/` may be a link to a scratch folder. Every stage writes its database
 under `build/<level>/` and is redone only when the content of its inputs
@@ -310,10 +313,10 @@ used. The kit is ASAP7, read from
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.3, one module a file; `dac_pkg.sv` holds `DELAY_DEPTH` |
-| `eco/` | the reverse patches to releases 1.2 and 1.1, the fingerprints of the starts (r17, r22), the expected changes and the spare map of release 1.3 |
-| `designs/` | the design files of releases 1.1 and 1.2, which name their copies in `build/release`; `design.json` is release 1.3's |
-| `tb/` | the top and partition testbenches, the SRAM model |
+| `rtl/` | SystemVerilog of release 2.0, one module a file; `dac_pkg.sv` holds `DELAY_DEPTH`, `clock_gate.sv` wraps the kit's clock gate |
+| `eco/` | the reverse patches to releases 1.3, 1.2 and 1.1, the fingerprints of the starts (r17, r22), the expected changes and the spare map of release 1.3 |
+| `designs/` | the design files of releases 1.1, 1.2, 1.3 and of release 2.0's partition; those of the 1.x line name their copies in `build/release`; `design.json` is release 2.0's top |
+| `tb/` | the top and partition testbenches (locked), the SRAM and clock gate models, the load duty monitor |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases of the model, and hand-written bad inputs of the own checks |
 | `tests/proofs/` | the proofs of the surviving mutants and of the staging hold exception |
@@ -322,5 +325,5 @@ used. The kit is ASAP7, read from
 | `tools/` | the make include, synthesis script and notes of the tools |
 | `signoff/` | the sign-off configurations, the specification's limits (locked copies) and the open items |
 | `scripts/`, `mk/` | the project's own checks and the CI targets |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the power breakdowns before and after release 2.0 (`runs/power`) |
 | `doc/` | the specification, interface, integration notes and review table |
