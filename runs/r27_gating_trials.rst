@@ -1,5 +1,5 @@
 r27: power breakdown of release 1.3 and trial builds of the clock gates
-=====================================================================
+=======================================================================
 
 Release 2.0 starts from the power reports of run r25, the sign-off of
 release 1.3. ``scripts/power/breakdown.py`` classes every instance of

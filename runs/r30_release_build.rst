@@ -1,5 +1,5 @@
 r30: release 2.0 built and signed off from a clean checkout of 60d06fe
-=====================================================================
+======================================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a clean clone of
 commit 60d06fe with an empty build, in 47.6 minutes. It built both levels of
