@@ -703,7 +703,7 @@ specification) was reviewed from the requirements and the revised
 specification alone, by a reader who had seen neither the RTL nor the runs.
 Each row is a case that broke the text as it then stood, or a point that it
 left open. Run r27 (trial builds), run r28 (the first whole sign-off, of
-commit 99a73b2) and run r29 (the sign-off of release 2.0) cover the
+commit 99a73b2) and run r30 (the sign-off of release 2.0) cover the
 responses.
 
 .. list-table::
@@ -726,7 +726,7 @@ responses.
        edges. The specification now says so. The function is unchanged.
      - sign-off ``equiv`` and ``rtl`` at both levels; partition bench
        ``sync``, ``flush`` and ``reset`` runs; ``staging_hold`` proof
-       (r28, r29)
+       (r28, r30)
    * - G2
      - The hold exception from the staging registers to the word register
        was applied to the gated registers before its proof covered them.
@@ -744,7 +744,7 @@ responses.
      - Reset and ``word_sync`` are free at every step of the proof, so a
        reset in any word phase is covered. The gates of the history and the
        offset open in reset, as the registers' synchronous reset needs.
-     - ``staging_hold`` proof; partition bench ``reset`` run (r29)
+     - ``staging_hold`` proof; partition bench ``reset`` run (r30)
    * - G4
      - The tail rows have no reset in their gate enable, so a tx reset seemed
        to leave the old tail in place.
@@ -752,7 +752,7 @@ responses.
      - The tails had no reset in release 1.3 either: ``tail_valid``, which
        is reset, keeps the tail out of the sum until a block has left one.
        The gates change no function.
-     - sign-off ``equiv`` and ``rtl``; partition bench ``reset`` run (r29)
+     - sign-off ``equiv`` and ``rtl``; partition bench ``reset`` run (r30)
    * - G5
      - ``scan_en``, the gates' test enable, is held by case analysis in both
        modes, so its change between shift and capture is never timed, and
@@ -762,46 +762,47 @@ responses.
        of the functional mode. The change of ``scan_en`` between shift and
        capture is not timed, as for the scan flops' own enable; the tester
        must allow it a scan clock period, which the integration notes state.
-     - sign-off ``slack`` and ``sdc`` (r29); integration notes, Release 2.0
+     - sign-off ``slack`` and ``sdc`` (r30); integration notes, Release 2.0
    * - G6
      - The text did not say whether gate clock pins count as sinks of the
        skew figures, which would put the partition's skew past its limit.
      - minor
      - Every skew and insertion figure counts register clock pins alone; the
        specification now says so.
-     - ``check-clock-skew`` and ``check-insertion-delay`` (r29)
+     - ``check-clock-skew`` and ``check-insertion-delay`` (r30)
    * - G7
      - The top's clock step aims at 351 ps, above the 350 ps limit, against
        the rule of 348 ps that the clock tree section gives for release 1.x.
      - serious
-     - The aim is on the step's estimate, which read the latest register 4
-       to 7 ps later than the routed layout in the trials. The limit is
-       judged on the routed layout by the own insertion check, and the
-       margin left is listed as thin in the README.
-     - ``check-insertion-delay`` (r27 T13, r29)
+     - The aim is on the step's estimate, which read the latest register up
+       to 7 ps later than the routed layout in most trials (3.9 ps in r30)
+       and 1.6 ps earlier in one. The limit is judged on the routed layout
+       by the own insertion check (345.2 ps in r30), and the margin left is
+       listed as thin in the README.
+     - ``check-insertion-delay`` (r27 T13, r30)
    * - G8
      - The spread across the levels kept only 4.6 ps of margin in the first
        trial quoted, and the later partition registers also change the hold
        of ``row_data``.
      - serious
-     - The committed flow leaves 15.1 ps in its trial and the figure of r29
-       is in the README. The hold of ``row_data`` into the partitions is
+     - The committed flow leaves 15.1 ps (84.9 ps in r30), and the README
+       lists the margin as thin. The hold of ``row_data`` into the partitions is
        timed flat and by the sign-off at the top.
-     - ``check-clock-skew``, ``check-flat-timing``; sign-off ``slack`` (r29)
+     - ``check-clock-skew``, ``check-flat-timing``; sign-off ``slack`` (r30)
    * - G9
      - The two power targets are consistent only while each partition stays
        under 16.4 mW.
      - minor
      - The specification states the limit. Both levels are measured by
        their own sign-off power check.
-     - sign-off ``power`` and ``goals`` at both levels (r29)
+     - sign-off ``power`` and ``goals`` at both levels (r30)
    * - G10
      - The measured partition power came from a build with ICGx1 gates, not
        the ICGx4 SLVT gates of the wrapper, and run r27 named several builds.
      - minor
      - Run r27 now lists its trials one by one, and the figures of release
        2.0 come from its own sign-off run.
-     - r27, r29
+     - r27, r30
    * - G11
      - The duties are not multiples of 1/64, although the stream repeats
        every block.
@@ -817,14 +818,14 @@ responses.
      - editorial
      - 56% is a ceiling, and the text now names the groups that lose their
        multiplexers.
-     - ``check-partition-area`` (r29)
+     - ``check-partition-area`` (r30)
    * - G13
      - The partition outline is 78.19 um wide in Floorplan and 77.760 um in
        Power.
      - editorial
      - Floorplan gives the planned outline, Power the die of the routed
        partition of release 1.x, which release 2.0 keeps.
-     - sign-off ``size`` (r29)
+     - sign-off ``size`` (r30)
    * - G14
      - The hold exception is stated in several sections, and the shift-mode
        sentence of the revised budget no longer matched the gated staging
@@ -834,4 +835,4 @@ responses.
        Constraints. In shift mode the word register still lands at the
        staging registers' mean, and the shift hold repair pads the ends that
        come within 10 ps.
-     - ``check-flat-timing`` in shift mode (r29)
+     - ``check-flat-timing`` in shift mode (r30)

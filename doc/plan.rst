@@ -1321,8 +1321,9 @@ delay cells from the SLVT buffers BUFx12_ASAP7_75t_SL and
 BUFx16f_ASAP7_75t_SL, about 19 ps each on the clock step's estimate against
 24 ps for the LVT cell, and aims its latest register at 351 ps on that
 estimate. The aim lies above the 350 ps limit because the routed top read
-its latest register 4 to 7 ps earlier than the estimate in the trial builds
-of run r27. The limit is judged on the routed layout by the own insertion
+its latest register up to 7 ps earlier than the estimate in the trial
+builds of run r27 (3.9 ps earlier in the release build, run r30), though
+1.6 ps later in one of them (T15). The limit is judged on the routed layout by the own insertion
 check, not by the aim. The shaper input registers keep the LVT cells of
 their own tree. The clock gate pins are not sinks of any skew or insertion
 figure, which count register clock pins alone.
