@@ -268,7 +268,9 @@ partition's flow of release 2.0 from an empty build through global
 placement and the scan stitch, the equivalence proof of that netlist
 against its RTL, the early constraint and tap checks on both placed levels
 of release 2.0, and the floorplan check with its self-test. Release 1.1's
-benches are those of 1.2 but for the changed cones and are left out.
+benches are those of 1.2 but for the changed cones and are left out. It
+passed all 14 parts in 9.6 minutes on 15 cores on commit e30cb12, with an
+empty HOME; the commits after it change documents only.
 
 | command | result |
 |---|---|
