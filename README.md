@@ -102,10 +102,11 @@ are:
   345.2 ps against 350, the clk_tx spread across the levels at 84.9 ps
   against 100, and the skew of the clk_cfg crossing pairs at 91.8 ps against
   100 (66.4 ps in r25), all at SS in r30. The clock gates put the partition's
-  registers about 20 ps later, and the trial builds of run r27 moved both
-  figures by up to about 10 ps from one layout to the next, through the
+  registers about 20 ps later, and the trial builds of run r27 moved the
+  first two by up to about 10 ps from one layout to the next, through the
   quantized delay cells at the top's roots. A change to either layout must
-  be checked against both.
+  be checked against all three. The flow's comment on the top's aim gives
+  the estimate 6 to 10 ps above the routed figure; r30 read 3.9 ps.
 * Read late against early, the latest partition register and the earliest
   top register are 136.0 and 105.8 ps apart at SS and FF (r30), against
   124.8 and 101.3 ps in release 1.3 (r25) and the 100 ps of the mid-arrival
@@ -125,6 +126,10 @@ are:
   cell was swapped back from SLVT to LVT (SLVT share 28.3% at the top,
   3.8% in the partition). Neither was tried, since either change moves
   the top's tree and the thin margins above.
+* The top's own cells draw 66.0 mW against 63.0 mW in release 1.3, and
+  their area grew from 5,792.8 to 6,047.0 um2 (r25, r30): the new layout's
+  repair rebuilt more logic and took more SLVT cells, and no step recovers
+  power at the top. The whole saving of the top comes from its partitions.
 * `scan_en` is the clock gates' test enable and is held by case analysis in
   both modes, so its change between shift and capture is not timed against
   the gates' latches, as it is not against the scan flops' own select; the
