@@ -116,7 +116,8 @@ check-floorplan:
 	  $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
 # the check must fail with exactly the expected items on copies of both CI databases, each
-# broken in one way, and must stop on an unreadable database or chain file
+# broken in one way, and must stop on an unreadable database or chain file; its scan chain
+# summaries must show the chains of the file it was given, not the settings' plan
 FLOORPLAN_CASE := tests/cases/floorplan
 
 check-floorplan-selftest-steps:

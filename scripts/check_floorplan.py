@@ -39,6 +39,51 @@ def outcome(text):
     return failed
 
 
+# the clock and the flops listed for each chain of a chain file
+def chain_figures(path):
+    clocks, lengths = {}, {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 6 and words[0] == "chain":
+            clocks[words[1]] = words[4]
+            lengths[words[1]] = 0
+        elif len(words) == 4 and words[0] in lengths:
+            lengths[words[0]] += 1
+    return clocks, lengths
+
+
+# the scan summaries must show the chains of the file the check was given, never the settings' plan;
+# lengths are compared only where the check found the file to match the traced chains
+def summary_faults(text, chains, failed):
+    if failed & {"ERROR", "no verdict"}:
+        return set()
+    clocks, lengths = chain_figures(chains)
+    by_clock = {}
+    for clock in clocks.values():
+        by_clock[clock] = by_clock.get(clock, 0) + 1
+    faults = set()
+    count = re.search(r"^(?:PASS|FAIL)  scan chain count: (\d+) chains traced \(([^)]*)\) of (\d+) to (\d+) flops, limit ",
+                      text, flags=re.M)
+    longest = re.search(r"^(?:PASS|FAIL)  scan chain length: longest (\d+) flops, limit ", text, flags=re.M)
+    if not count or not longest:
+        return {"no scan chain summary"}
+    shown = {}
+    for part in count.group(2).split(", "):
+        figure = re.fullmatch(r"(\d+) on (\S+)", part)
+        if not figure:
+            return {f"scan chain summary '{count.group(2)}' unread"}
+        shown[figure.group(2)] = int(figure.group(1))
+    if int(count.group(1)) != len(clocks) or shown != by_clock:
+        listed = ", ".join(f"{number} on {clock}" for clock, number in by_clock.items())
+        faults.add(f"summary of {count.group(1)} chains ({count.group(2)}) for a file of {len(clocks)} ({listed})")
+    if "scan chain file" not in failed and lengths:
+        figures = (int(count.group(3)), int(count.group(4)), int(longest.group(1)))
+        if figures != (min(lengths.values()), max(lengths.values()), max(lengths.values())):
+            faults.add(f"summary of chains from {figures[0]} to {figures[1]} flops, longest {figures[2]}, for a file of"
+                       f" {min(lengths.values())} to {max(lengths.values())}")
+    return faults
+
+
 def run_case(case, levels, arguments):
     level, name = case
     database, chains = levels[level]
@@ -57,10 +102,11 @@ def run_case(case, levels, arguments):
         database, chains = str(bad_database), str(bad_chains)
     status = make(["check-floorplan", f"FLOORPLAN_DB={database}", f"FLOORPLAN_CHAINS={chains}",
                    f"FLOORPLAN_SETTINGS={settings}"], arguments.build_root, level, folder / "check.txt")
-    failed = outcome((folder / "check.txt").read_text())
+    text = (folder / "check.txt").read_text()
+    failed = outcome(text)
     if bool(status) != bool(failed):
         failed.add(f"exit status {status}")
-    return failed
+    return failed | summary_faults(text, chains, failed)
 
 
 def main():

@@ -621,6 +621,12 @@ if {[catch {
       [format %.3f $widest] um, limit [format %.0f $limit] um" $faults [llength $stack]
   }
 
+  # chains traced in the database
+  set traced [dict map {index chain} $chains {
+    lassign [trace_chain [dict get $chain scan_in] [dict get $chain scan_out]] flops fault inverted
+    dict create flops $flops names [lmap flop $flops {plain [$flop getName]}] fault $fault inverted $inverted
+  }]
+
   # chain count by clock
   set wanted [dict get $target chains]
   set plan [dict create]
@@ -634,14 +640,11 @@ if {[catch {
   if {[lsort -stride 2 $labelled] ne [lsort -stride 2 $plan]} {
     lappend faults "chains by clock {$labelled}, the settings plan {$plan}"
   }
-  set text [join [lmap {clock count} $plan {string cat "$count on $clock"}] {, }]
-  verdict "scan chain count" "[dict size $chains] chains ($text), wanted exactly $wanted" $faults
-
-  # chains traced in the database
-  set traced [dict map {index chain} $chains {
-    lassign [trace_chain [dict get $chain scan_in] [dict get $chain scan_out]] flops fault inverted
-    dict create flops $flops names [lmap flop $flops {plain [$flop getName]}] fault $fault inverted $inverted
-  }]
+  set lengths [lmap {index chain} $traced {llength [dict get $chain flops]}]
+  set found_text [join [lmap {clock count} $labelled {string cat "$count on $clock"}] {, }]
+  set plan_text [join [lmap {clock count} $plan {string cat "$count on $clock"}] {, }]
+  verdict "scan chain count" "[dict size $chains] chains traced ($found_text) of [tcl::mathfunc::min {*}$lengths]\
+    to [tcl::mathfunc::max {*}$lengths] flops, limit exactly $wanted chains and the settings' plan of $plan_text" $faults
 
   # chain ends
   set on_chain [dict create]
