@@ -91,6 +91,23 @@ check-word-clocks: clock-arrival
 	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check word_clocks --instances $(PARTITION_INSTANCES) \
 	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt fast=$(CHECKS_ROOT)/clock-arrival/fast.txt
 
+# the clk_tx latency budget, stage by stage from the port, of chosen registers of the arrival
+# record: the latest and earliest top registers, the latest gated and earliest free partition
+# registers, an input register, a config_shadow register and the register file, at both corners
+.PHONY: clock-budget clock-budget-selftest
+clock-budget: clock-arrival
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_budget.py $(FLAT_ARGUMENTS) \
+	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt fast=$(CHECKS_ROOT)/clock-arrival/fast.txt --out $(CHECKS_ROOT)/$@
+
+# a record that names a register which the design does not hold
+clock-budget-selftest: clock-arrival
+	@mkdir -p $(CHECKS_ROOT)/$@
+	sed 's|^sinks |sink u_corner_turn.no_such_register/CLK clk_tx 300.00 400.00\nsinks |' \
+	  $(CHECKS_ROOT)/clock-arrival/slow.txt > $(CHECKS_ROOT)/$@/slow.txt
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "the design has no pin u_corner_turn.no_such_register/CLK" \
+	  $(PYTHON) scripts/clock_budget.py $(FLAT_ARGUMENTS) \
+	  --record slow=$(CHECKS_ROOT)/$@/slow.txt fast=$(CHECKS_ROOT)/clock-arrival/fast.txt --out $(CHECKS_ROOT)/$@
+
 CLOCK_CASE := --instances u_channel0 u_channel1 --record slow=$(CHECK_CASES)/clocks/arrivals.txt
 
 check-clock-skew-selftest:
