@@ -39,6 +39,9 @@ RTL_NAMES := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.
 # rtl/ holds release 2.0, which the flow builds; the 1.x line is built from the copy of release
 # 1.1's sources under a build root of its own, and changed by its ECOs (mk/release.mk)
 RELEASE_LINE ?= 2
+# within line 2, release 2.1 (spare cells and the clk_tx margins) by default; release 2.0 with the
+# settings it was built with
+RELEASE ?= 2.1
 RELEASE_ROOT ?= $(BUILD_ROOT)/release
 RTL_NAMES_1 := $(filter-out rtl/clock_gate.sv,$(RTL_NAMES))
 ifeq ($(RELEASE_LINE),1)
@@ -73,12 +76,12 @@ BLACKBOXES :=
 SYNTH_MACRO_LIBS :=
 endif
 
-export RELEASE_LINE RELEASE_ROOT LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
+export RELEASE_LINE RELEASE RELEASE_ROOT LEVEL BUILD VIEWS THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS RC_TCL RCX_RULES TRACKS_TCL
 export LIBS_SLOW LIBS_TYPICAL LIBS_FAST MACRO_LIBS_SLOW MACRO_LIBS_TYPICAL MACRO_LIBS_FAST SYNTH_MACRO_LIBS DONT_USE SYNTH_DONT_USE RTL_FILES BLACKBOXES SDC
 
 include tools/tools.mk
 
-LEVEL_SCRIPTS := flow/common.tcl flow/pins.tcl flow/clocks.tcl flow/$(LEVEL).tcl
+LEVEL_SCRIPTS := flow/common.tcl flow/pins.tcl flow/clocks.tcl flow/spares.tcl flow/$(LEVEL).tcl
 
 .PHONY: synth floorplan pdn scan_swap global_place scan_stitch place cts grt shift_hold route finish image views congestion clean FORCE
 .DELETE_ON_ERROR:
@@ -128,7 +131,7 @@ stage_inputs = flow/$(1).tcl $(LEVEL_SCRIPTS) $(SDC) $(MACRO_LEFS) $(MACRO_LIBS_
 
 define layout_stage
 $(BUILD)/$(2).sum: $(3) $(call stage_inputs,$(1)) FORCE
-	$$(call input_sum,line $$(RELEASE_LINE) $$(LAYOUT_CMD) $$(DONT_USE) $$(LIBS_SLOW))
+	$$(call input_sum,line $$(RELEASE_LINE) release $$(RELEASE) $$(LAYOUT_CMD) $$(DONT_USE) $$(LIBS_SLOW))
 
 $(BUILD)/$(2).odb: $(BUILD)/$(2).sum
 	rm -f $$@
@@ -236,18 +239,26 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
 
-# release 2.0: both levels built by the flow from rtl/, with their hand-off views
-.PHONY: release-2.0
+# releases 2.1 and 2.0: both levels built by the flow from rtl/, with their hand-off views;
+# release 2.0 under a build root of its own, with its settings
+.PHONY: release-2.1 release-2.0 line-2-release
+release-2.1:
+	$(MAKE) RELEASE=2.1 line-2-release
+
 release-2.0:
+	$(MAKE) BUILD_ROOT=$(BUILD_ROOT)/v2.0 RELEASE=2.0 line-2-release
+
+line-2-release:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	$(MAKE) LEVEL=$(TOP) finish handoff
 
-# release 2.0 signed off by its own configurations at both levels, then the own checks. Every
-# step runs, and the target fails unless each sign-off ends in SIGNOFF PASS and every own check passes
+# release 2.1 signed off by its own configurations at both levels, then the own checks with its
+# clock margins. Every step runs, and the target fails unless each sign-off ends in SIGNOFF PASS
+# and every own check passes
 SIGNOFF_FLAGS ?=
-RELEASE_CONFIGURATIONS := $(PARTITION)_2.0 $(TOP)_2.0
+RELEASE_CONFIGURATIONS := $(PARTITION)_2.1 $(TOP)_2.1
 .PHONY: signoff
-signoff: release-2.0
+signoff: release-2.1
 	@failed=0; \
 	for configuration in $(RELEASE_CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$configuration.log 2>&1; \

@@ -58,14 +58,15 @@ $(eval $(call ci_part,check-floorplan-selftest,ci-flow-top))
 ci-release-sources-steps:
 	$(MAKE) release-sources
 
-# sources, testbenches, coverage and mutants: release 2.0 at both levels, release 1.2 at both
+# sources, testbenches, coverage and mutants: release 2.1 at both levels (the function and benches
+# of release 2.0, whose configurations differ only in their build paths), release 1.2 at both
 # levels, and the top of release 1.3, whose partition is that of 1.2; release 1.1 is left out, its
 # benches being those of 1.2 but for the changed cones. Open rows of the pending lists pass
 ci-signoff-partition-steps:
-	signoff run signoff/$(PARTITION)_2.0.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
+	signoff run signoff/$(PARTITION)_2.1.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
 
 ci-signoff-top-steps:
-	signoff run signoff/$(TOP)_2.0.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
+	signoff run signoff/$(TOP)_2.1.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
 
 ci-signoff-eco-partition-steps:
 	signoff run signoff/$(PARTITION)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_eco_bench -j $(CI_CORES)
@@ -76,7 +77,7 @@ ci-signoff-eco-top-steps:
 ci-signoff-metal-top-steps:
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_metal_bench -j $(CI_CORES)
 
-# the partition of release 2.0 from an empty build through global placement and the scan stitch
+# the partition of release 2.1 from an empty build through global placement and the scan stitch
 ci-flow-steps:
 	rm -rf $(CI_BUILD)
 	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) THREADS=$(CI_CORES) scan_stitch
@@ -86,7 +87,7 @@ ci-equivalence-steps:
 	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) THREADS=$(CI_CORES) equivalence EQUIVALENCE_STAGE=5_scan_stitch
 
 ci-early-partition-steps:
-	signoff run signoff/$(PARTITION)_2.0.toml --early $(CI_BUILD)/$(PARTITION)/4_global_place.def \
+	signoff run signoff/$(PARTITION)_2.1.toml --early $(CI_BUILD)/$(PARTITION)/4_global_place.def \
 	  --out $(CI_ROOT)/$(PARTITION)_early -j $(CI_CORES)
 
 ci-floorplan-partition-steps:
@@ -98,7 +99,7 @@ ci-flow-top-steps:
 	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(TOP) THREADS=$(CI_CORES) $(CI_BUILD)/$(TOP)/6_place.odb
 
 ci-early-top-steps:
-	signoff run signoff/$(TOP)_2.0.toml --early $(CI_BUILD)/$(TOP)/6_place.def \
+	signoff run signoff/$(TOP)_2.1.toml --early $(CI_BUILD)/$(TOP)/6_place.def \
 	  -D channel_views=$(CI_BUILD)/$(PARTITION)/views --out $(CI_ROOT)/$(TOP)_early -j $(CI_CORES)
 
 ci-floorplan-top-steps:

@@ -3,9 +3,9 @@ name = "dac_channel-2.0"
 design = "designs/release_2.0/dac_channel.json"
 
 [files]
-synth = "build/dac_channel/synth.v"
-def = "build/dac_channel/final.def"
-gds = "build/dac_channel/final.gds"
+synth = "build/v2.0/dac_channel/synth.v"
+def = "build/v2.0/dac_channel/final.def"
+gds = "build/v2.0/dac_channel/final.gds"
 
 [[mode]]
 name = "func"

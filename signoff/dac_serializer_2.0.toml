@@ -3,12 +3,12 @@ name = "dac_serializer-2.0"
 design = "design.json"
 
 [vars]
-channel_views = "build/dac_channel/views"
+channel_views = "build/v2.0/dac_channel/views"
 
 [files]
-synth = "build/dac_serializer/synth.v"
-def = "build/dac_serializer/final.def"
-gds = "build/dac_serializer/final.gds"
+synth = "build/v2.0/dac_serializer/synth.v"
+def = "build/v2.0/dac_serializer/final.def"
+gds = "build/v2.0/dac_serializer/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "dac_channel"
 lef = "$channel_views/dac_channel.lef"
-gds = "build/dac_channel/final.gds"
+gds = "build/v2.0/dac_channel/final.gds"
 lib = { slow = "$channel_views/dac_channel_slow.lib", typical = "$channel_views/dac_channel_typical.lib", fast = "$channel_views/dac_channel_fast.lib" }
 
 # chip bumps on M9: each rail's bumps stand on a 40 by 50 um grid (VDD at x = 15.54 + 40i, y = 25 + 50j;
