@@ -223,6 +223,26 @@ set routing_adjustments {
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL}
 
+# spare cells, release 2.1: clusters placed with the logic, before the clock tree, so that the
+# tree, the repairs and the routes are built around them. Each cluster holds four scan flops,
+# inverters, NAND2, NOR2, buffers and the complex gates that release 1.3's change drew on (it
+# found no flop, INVx2 or NOR2 left in the west clusters). A spare flop's clock pin is tied low
+# with its other inputs, and it stands on no scan chain: on a tree leaf it would draw clock power
+# and load the leaf it hangs from, and a change that takes it routes its clock from the nearest
+# leaf, as release 1.3's did.
+set spares_at_place $release_21
+if {$release_21} {
+  set spare_anchor median
+  set spare_masters {INVx2 INVx2 INVx2 INVx2 BUFx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1
+                     AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 SDFHx1 SDFHx1 SDFHx1 SDFHx1}
+  # the gearbox, the skew delay line's offset control and its gates, and the scaler
+  set spare_regions {
+    gearbox sublane*.u_gearbox.*
+    skew {sublane*.u_skew_delay_line.active_offset* sublane*.u_skew_delay_line.u_*_gate*}
+    scaler u_sample_scaler.*
+  }
+}
+
 proc place_clock_entry {} {
 }
 

@@ -617,6 +617,30 @@ set routing_adjustments {
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL}
 
+# spare cells, release 2.1: clusters placed with the logic, before the clock tree, so that the
+# tree, the repairs and the routes are built around them. Each cluster holds four scan flops,
+# inverters, NAND2, NOR2, buffers and the complex gates that release 1.3's change drew on (it
+# found no flop, INVx2 or NOR2 left in the west clusters). A spare flop's clock pin is tied low
+# with its other inputs, and it stands on no scan chain: on a tree leaf it would draw clock power
+# and load the leaf it hangs from, and a change that takes it routes its clock from the nearest
+# leaf, as release 1.3's did.
+set spares_at_place $release_21
+if {$release_21} {
+  set spare_anchor median
+  set spare_masters {INVx2 INVx2 INVx2 INVx2 BUFx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1
+                     AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 SDFHx1 SDFHx1 SDFHx1 SDFHx1}
+  # the AXI register file, the shaper input, the corner-turn control (its SRAMs and read data
+  # registers left out) and config_shadow, and the read registers at the SRAMs' east edge
+  set spare_regions {
+    regfile u_axi_regfile.*
+    input u_input_port.*
+    control {u_corner_turn.* !u_corner_turn.row_data* !u_corner_turn.gen_set*}
+    shadow u_config_shadow.*
+    read u_corner_turn.row_*
+  }
+  set spare_channel_clusters 0
+}
+
 # the root clock mux stands at the clk_tx port, so that the trunk starts there, and is SLVT like
 # the rest of the clock cells
 proc place_clock_entry {} {

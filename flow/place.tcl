@@ -16,6 +16,17 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# spare cells for later metal-only changes, in clusters beside the logic that such a change
+# would touch; their inputs are tied, and no later step may use or move them
+if {[info exists spares_at_place] && $spares_at_place} {
+  source flow/spares.tcl
+  set channel [open $build/6_place.spares.txt w]
+  foreach spare [insert_spare_cells $level] {
+    puts $channel "spare cluster [join $spare]"
+  }
+  close $channel
+}
 check_placement
 
 # reports

@@ -1,10 +1,31 @@
-set spare_masters {INVx2 INVx2 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 SDFHx1}
+# a level's settings may give its own cluster and regions; these are release 1.2's
+if {![info exists spare_masters]} {
+  set spare_masters {INVx2 INVx2 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 SDFHx1}
+}
 set spare_tie TIELOx1
 set spare_suffix _ASAP7_75t_L
 
 # cells go into the free sites nearest the anchor, within this reach in x and y; fill and
 # decap cells count as free, since the ECO takes them out first and fills again at its end
-set spare_reach 10.0
+if {![info exists spare_reach]} {
+  set spare_reach 10.0
+}
+
+# an instance belongs to a region when its name matches one of the region's patterns and none
+# of those that start with !
+proc spare_region_match {patterns name} {
+  set hit 0
+  foreach pattern $patterns {
+    if {[string index $pattern 0] == "!"} {
+      if {[string match [string range $pattern 1 end] $name]} {
+        return 0
+      }
+    } elseif {[string match $pattern $name]} {
+      set hit 1
+    }
+  }
+  return $hit
+}
 
 # a cluster at an anchor, every input on the cluster's own tie cell
 proc spare_cluster {region x y} {
@@ -124,12 +145,16 @@ proc insert_spare_cells {level} {
   set units [$block getDbUnitsPerMicron]
 
   # anchors: the centre of each region's instances
-  if {$level == "dac_channel"} {
+  if {[info exists ::spare_regions]} {
+    set regions $::spare_regions
+  } elseif {$level == "dac_channel"} {
     set regions {gearbox sublane*.u_gearbox.* scaler u_sample_scaler.* word u_word_register.*}
   } else {
     set regions {regfile u_axi_regfile.* input u_input_port.* read u_corner_turn.row_*}
   }
   set sums [dict create]
+  set places_x [dict create]
+  set places_y [dict create]
   foreach {region pattern} $regions {
     dict set sums $region {0 0 0}
   }
@@ -139,9 +164,11 @@ proc insert_spare_cells {level} {
     set name [string map {\\ {}} [$inst getName]]
     set box [$inst getBBox]
     foreach {region pattern} $regions {
-      if {[string match $pattern $name]} {
+      if {[spare_region_match $pattern $name]} {
         lassign [dict get $sums $region] count sum_x sum_y
         dict set sums $region [list [incr count] [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}] [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend places_x $region [expr {([$box xMin] + [$box xMax]) / 2}]
+        dict lappend places_y $region [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
     if {[[$inst getMaster] isBlock]} {
@@ -158,12 +185,21 @@ proc insert_spare_cells {level} {
       error "no instances match $pattern"
     }
     dict set anchors $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    # a level may anchor on the median place instead, which a few far cells (port buffers at an
+    # edge, say) do not pull away from the bulk of the logic
+    if {[info exists ::spare_anchor] && $::spare_anchor == "median"} {
+      set xs [lsort -integer [dict get $places_x $region]]
+      set ys [lsort -integer [dict get $places_y $region]]
+      dict set anchors $region [list [lindex $xs [expr {$count / 2}]] [lindex $ys [expr {$count / 2}]]]
+    }
   }
 
   # top: the read data leaves the SRAMs on their east side, toward the partitions, so the
   # read registers' anchor moves to that edge; a cluster west of each partition
-  if {$level == "dac_serializer"} {
+  if {$level == "dac_serializer" && [dict exists $anchors read]} {
     dict set anchors read [list $sram_east [lindex [dict get $anchors read] 1]]
+  }
+  if {$level == "dac_serializer" && (![info exists ::spare_channel_clusters] || $::spare_channel_clusters)} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] == "dac_channel" && [regexp {([0-9]+)$} [$inst getName] -> channel]} {
         set box [$inst getBBox]

@@ -33,9 +33,12 @@ CELL_MODELS := $(CHECKS_ROOT)/models/cells.v
 
 OWN_CHECKS := check-flat-timing check-clock-skew check-insertion-delay check-word-clocks check-slvt-share \
               check-partition-area check-dividers check-scan-shift check-reset-x check-pin-order
+ifeq ($(RELEASE_LINE)-$(RELEASE),2-2.1)
+OWN_CHECKS += check-spares
+endif
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
-.PHONY: checks checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) clock-arrival
+.PHONY: checks checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) clock-arrival spare-map check-spares check-spares-selftest
 
 # every check runs; the summary fails when any did not pass
 checks:
@@ -128,6 +131,24 @@ check-word-clocks-selftest:
 	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "word clock spread (late) 60.0 ps above 50 ps" \
 	  $(PYTHON) scripts/clock_checks.py --check word_clocks --instances u_channel0 u_channel1 u_channel2 u_channel3 \
 	  --record slow=$(CHECK_CASES)/clocks/arrivals.txt
+
+# release 2.1's spare cells: the spare map, the counts by cluster against release 1.2's (45 in the
+# partition, 105 at the top), the kinds in each cluster, the ties and the reach from the anchor
+SPARE_LEVELS = $(PARTITION)=$(PARTITION_DEF)=$(PARTITION_BUILD)/6_place.spares.txt=45 \
+               $(TOP)=$(TOP_DEF)=$(TOP_BUILD)/6_place.spares.txt=105
+
+spare-map check-spares:
+	@$(RUN_CHECK) check-spares $(PYTHON) scripts/spare_map.py $(addprefix --level ,$(SPARE_LEVELS)) --lef $(CELL_LEFS) \
+	  --map $(CHECKS_ROOT)/check-spares/spare_map.txt
+
+check-spares-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt "cluster west: 1 spare inputs off the tie net (spare_west_SDFHx1_0/CLK)" \
+	  $(PYTHON) scripts/spare_map.py --level case=$(CHECK_CASES)/spares/bad.def=$(CHECK_CASES)/spares/anchors.txt=6 \
+	  --lef $(CELL_LEFS) --map $(CHECKS_ROOT)/$@/spare_map.txt
+	@grep -F -q "cluster east of the placement has no cell" $(CHECKS_ROOT)/$@/report.txt \
+	  && grep -F -q "reaches 30.0 um from its anchor" $(CHECKS_ROOT)/$@/report.txt \
+	  && grep -F -q "5 spare cells, fewer than 6" $(CHECKS_ROOT)/$@/report.txt \
+	  || { echo "the faults of the spare case are missing"; exit 1; }
 
 # SLVT share of the standard cells of each level's netlist
 check-slvt-share:

@@ -731,21 +731,37 @@ if {[catch {
   verdict "scan synchronizers" "no chain holds or ends on one of the $synchronizers synchronizer flops" $faults
 
   # every other flop on a chain; the latches of the clock gates are no scan cells (specification, Scan)
+  # nor are the spare flops, whose clock pin is tied low with their other inputs (Spare cells)
   set faults {}
   set gates 0
+  set spares 0
   foreach inst $cells {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       incr gates
       continue
     }
     if {![[$inst getMaster] isSequential] || [is_synchronizer $inst]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $on_chain $inst]} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set drivers [expr {$clock_net == "NULL" ? {} : [lmap iterm [$clock_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        [[$iterm getInst] getMaster] getName
+      }]}]
+      if {[llength $drivers] == 1 && [string match TIELO* [lindex $drivers 0]]} {
+        incr spares
+        continue
+      }
+      lappend faults "[plain [$inst getName]] is a spare flop off the chains whose clock is not tied low"
+      continue
+    }
     if {![is_scan_flop $inst]} {
       lappend faults "[plain [$inst getName]] is neither a scan flop nor a synchronizer"
     } elseif {![dict exists $on_chain $inst]} {
       lappend faults "[plain [$inst getName]] is on no chain"
     }
   }
-  verdict "scan coverage" "[dict size $on_chain] scan flops on the chains, every other flop a synchronizer, $gates clock gates" \
+  verdict "scan coverage" "[dict size $on_chain] scan flops on the chains, every other flop a synchronizer or one of\
+    $spares spare flops with a tied clock, $gates clock gates" \
     $faults [dict size $on_chain]
 
   # partition chains through the top, on pin pairs above its own chains

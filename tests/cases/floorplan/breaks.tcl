@@ -282,6 +282,18 @@ switch $case {
     $end connect [lindex $nets 2]
     set_flops 6 [concat $flops [list $flop]]
   }
+  spare_clocked {
+    # a spare flop off the chains, its clock pin taken from the tie cell onto a chain's clock
+    set spare [lindex [lsort [lmap inst [$block getInsts] {
+      if {![string match spare_*_SDFHx1_* [$inst getName]]} continue
+      set inst
+    }]] 0]
+    $spare setDoNotTouch 0
+    set pin [$spare findITerm CLK]
+    [$pin getNet] setDoNotTouch 0
+    $pin disconnect
+    $pin connect [[[lindex [flops_of 0] 0] findITerm CLK] getNet]
+  }
   partition_scan_swap {
     set partition [dict get $by_name u_channel0]
     set first [$partition findITerm scan_out\[0\]]
