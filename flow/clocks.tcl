@@ -381,6 +381,225 @@ proc land_core_tree {entry clock buffers cells aim limit} {
   return $latest
 }
 
+# finer steps: each delay cell at the root takes, in turn, the kind that puts the latest register
+# nearest below the aim; a cell's kinds differ by a few picoseconds, the cells by about twenty
+proc tune_core_tree {clock kinds aim} {
+  set block [ord::get_db_block]
+  set latest [latest_arrival * $clock]
+  foreach inst [$block getInsts] {
+    if {![string match clock_root_delay_* [$inst getName]]} {
+      continue
+    }
+    set best [list $latest [[$inst getMaster] getName]]
+    foreach kind $kinds {
+      $inst swapMaster [[ord::get_db] findMaster $kind]
+      estimate_parasitics -placement
+      set now [latest_arrival * $clock]
+      if {$now <= $aim && $now > [lindex $best 0]} {
+        set best [list $now $kind]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    set latest [latest_arrival * $clock]
+    puts [format "core tree: %s as %s, latest register at %.1f ps" [$inst getName] [lindex $best 1] $latest]
+  }
+  return $latest
+}
+
+# on the extracted routes, where the clock step's estimate no longer counts: the delay cells at
+# the root of each tree take, in turn, the kind that lands the tree's latest register nearest
+# below the aim (the input registers' tree on its own registers first, then the core tree on
+# every register of the level), and the leaves that land more than the window ahead of the
+# latest leaf take the size or threshold voltage that brings them nearest below it. Only masters
+# change; the caller legalizes and routes the touched nets again.
+proc land_routed_clocks {clock aim roots kinds window leaf_cells} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach {cells registers} $roots {
+    set latest [latest_arrival $registers $clock]
+    puts [format "routed clocks: %s latest %.1f ps, aim %.1f ps" $registers $latest $aim]
+    foreach inst [lsort [lmap inst [$block getInsts] {
+        expr {[string match $cells [$inst getName]] ? $inst : [continue]}}]] {
+      set start [[$inst getMaster] getName]
+      set best [expr {$latest <= $aim ? [list $latest $start] : {}}]
+      set fastest [list $latest $start]
+      foreach kind $kinds {
+        $inst swapMaster [[ord::get_db] findMaster $kind]
+        set now [latest_arrival $registers $clock]
+        if {$now <= $aim && ($best == {} || $now > [lindex $best 0])} {
+          set best [list $now $kind]
+        }
+        if {$now < [lindex $fastest 0]} {
+          set fastest [list $now $kind]
+        }
+      }
+      if {$best == {}} {
+        set best $fastest
+      }
+      $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+      set latest [lindex $best 0]
+      if {[lindex $best 1] != $start} {
+        lappend changed $inst
+      }
+      puts [format "routed clocks: %s %s to %s, latest %.1f ps" [$inst getName] $start [lindex $best 1] $latest]
+    }
+  }
+
+  # leaves of the core tree, each on the latest of its registers, lifted towards the latest leaf
+  # and none past the aim; a cell that drives anything but register clock pins (a tree buffer, a
+  # divider's tap) is no leaf here
+  set leaves [register_leaves $clock]
+  set times [dict create]
+  dict for {leaf flops} $leaves {
+    set time [leaf_latest $flops $clock]
+    if {$time == ""} {
+      dict unset leaves $leaf
+      continue
+    }
+    dict set times $leaf $time
+  }
+  set values [dict values $times]
+  set top [tcl::mathfunc::min $aim [tcl::mathfunc::max {*}$values]]
+  puts [format "routed clocks: %d leaves, %.1f to %.1f ps" [dict size $leaves] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+  set resized 0
+  dict for {leaf flops} $leaves {
+    set time [dict get $times $leaf]
+    if {$top - $time <= $window || [$leaf isDoNotTouch]} {
+      continue
+    }
+    set start [[$leaf getMaster] getName]
+    set best [list $start $time]
+    foreach cell $leaf_cells {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+      set now [leaf_latest $flops $clock]
+      if {$now <= $top && $now > [lindex $best 1]} {
+        set best [list $cell $now]
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    dict set times $leaf [lindex $best 1]
+    if {[lindex $best 0] != $start} {
+      lappend changed $leaf
+      incr resized
+    }
+  }
+  # the leaves that the others' new sizes pushed past the aim come back below it
+  dict for {leaf flops} $leaves {
+    set time [leaf_latest $flops $clock]
+    if {$time <= $top || [$leaf isDoNotTouch]} {
+      dict set times $leaf $time
+      continue
+    }
+    set start [[$leaf getMaster] getName]
+    set best [list $start $time]
+    foreach cell $leaf_cells {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+      set now [leaf_latest $flops $clock]
+      set held [lindex $best 1]
+      if {($held > $top && $now < $held) || ($now <= $top && $now > $held)} {
+        set best [list $cell $now]
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    dict set times $leaf [lindex $best 1]
+    if {[lindex $best 0] != $start && [lsearch -exact $changed $leaf] < 0} {
+      lappend changed $leaf
+    }
+  }
+  set values [dict values $times]
+  # the earliest register of the tree, the dividers at the clock entry left out as the spread
+  # check leaves them out
+  set earliest $top
+  foreach time [flop_arrivals * $clock 100000] {
+    if {$time > $top - 100.0} {
+      set earliest [expr {min($earliest, $time)}]
+    }
+  }
+  puts [format "routed clocks: %d leaves resized, now %.1f to %.1f ps; registers %.1f to %.1f ps" $resized \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $earliest [latest_arrival * $clock]]
+
+  # macro clock pins on leaves of their own land no earlier than the earliest register, as near
+  # to it as the leaf's kinds allow
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [lsearch -exact $::routed_macro_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "CLOCK"} {
+        continue
+      }
+      set driver [net_driver $net]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set time [clock_arrival $pin $clock]
+      if {$driver == "" || $time == "" || $time >= $earliest || [llength [$net getITerms]] != 2
+          || ![single_input_cell [$driver getInst]] || [[$driver getInst] isDoNotTouch]} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set start [[$leaf getMaster] getName]
+      set best [list $start $time]
+      foreach cell $leaf_cells {
+        $leaf swapMaster [[ord::get_db] findMaster $cell]
+        set now [clock_arrival $pin $clock]
+        set held [lindex $best 1]
+        if {$now <= $top && (($held < $earliest && $now > $held) || ($now >= $earliest && $now < $held))} {
+          set best [list $cell $now]
+        }
+      }
+      $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      if {[lindex $best 0] != $start} {
+        lappend changed $leaf
+        incr moved
+      }
+      puts [format "routed clocks: %s/%s %.1f to %.1f ps on %s" [$inst getName] [[$iterm getMTerm] getName] \
+        $time [lindex $best 1] [lindex $best 0]]
+    }
+  }
+  puts "routed clocks: $moved macro clock leaves changed"
+  return $changed
+}
+
+# after the last route: the roots' delay cells and the leaves past the aim take the other
+# threshold voltage of their size where that lands nearer below the aim. The twin has the same
+# footprint and pins, so no wire changes.
+proc trim_routed_clocks {clock aim roots window} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set cells {}
+  foreach {pattern registers} $roots {
+    foreach inst [lsort [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]] {
+      lappend cells [list $inst $registers]
+    }
+  }
+  # leaves past the aim, and leaves more than the window ahead of it
+  dict for {leaf flops} [register_leaves $clock] {
+    set time [leaf_latest $flops $clock]
+    if {![$leaf isDoNotTouch] && $time != "" && ($time > $aim || $time < $aim - $window) && $time > $aim - 100.0} {
+      lappend cells [list $leaf $flops]
+    }
+  }
+  foreach item $cells {
+    lassign $item inst registers
+    set measure [expr {[llength $registers] == 1 ? [list latest_arrival $registers $clock] : [list leaf_latest $registers $clock]}]
+    set start [[$inst getMaster] getName]
+    set twin [regsub {_ASAP7_75t_(SL|L)$} $start {}]_ASAP7_75t_[expr {[string match *_SL $start] ? "L" : "SL"}]
+    set before [{*}$measure]
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    set after [{*}$measure]
+    if {!(($before > $aim && $after < $before) || ($after <= $aim && $after > $before))} {
+      $inst swapMaster [[ord::get_db] findMaster $start]
+    } else {
+      incr swapped
+    }
+  }
+  puts [format "routed clocks: %d of %d cells swapped to their other threshold voltage; latest register %.1f ps, aim %.1f ps" \
+    $swapped [llength $cells] [latest_arrival * $clock] $aim]
+}
+
 # the net of a port, or of an instance pin given as inst/pin
 proc root_net {root} {
   set block [ord::get_db_block]
@@ -430,4 +649,284 @@ proc land_macro_clocks {macros window cell} {
   }
   global_connect
   puts "macro clock pins: $added delay cells"
+}
+
+# leaves of a clock's tree: the clock cells whose nets reach flops of the pattern directly,
+# each with its flops
+proc tree_leaves {pattern clock} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || ![string match $pattern [plain_name $inst]]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver == "" || ![single_input_cell [$driver getInst]] || [[$driver getInst] getMaster] == $master} {
+      continue
+    }
+    dict lappend leaves [$driver getInst] $inst
+  }
+  return $leaves
+}
+
+# the leaves of the level's trees that drive register clock pins and nothing else
+proc register_leaves {clock} {
+  set leaves [dict create]
+  dict for {leaf flops} [tree_leaves * $clock] {
+    set net [[lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set others 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && (![$master isSequential] || [$master isBlock])} {
+        incr others
+      }
+    }
+    if {!$others} {
+      dict set leaves $leaf $flops
+    }
+  }
+  return $leaves
+}
+
+# the latest clock arrival among the registers of a leaf
+proc leaf_latest {flops clock} {
+  set times {}
+  foreach flop $flops {
+    set time [clock_arrival [get_pins [$flop getName]/CLK] $clock]
+    if {$time != ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+}
+
+proc leaf_arrival {flops clock} {
+  set times {}
+  foreach flop [lrange $flops 0 5] {
+    set time [clock_arrival [get_pins [$flop getName]/CLK] $clock]
+    if {$time != ""} {
+      lappend times $time
+    }
+  }
+  return [expr {[llength $times] ? [mean $times] : ""}]
+}
+
+# a delay cell ahead of a leaf, on its input
+proc delay_leaf {leaf cell index} {
+  set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set source [$input getNet]
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] leaf_delay_$index]
+  set net [odb::dbNet_create $block leaf_delay_${index}_net]
+  $net setSigType CLOCK
+  lassign [center_of [$leaf getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $input disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $input connect $net
+  return $buffer
+}
+
+# leaves that land more than a window ahead of the latest leaf come later: a delay cell ahead of
+# those that lag by more than the cell's delay, then each such leaf in the size and threshold
+# voltage that lands it nearest the latest without passing it. The registers of the tree then
+# spread over less than the tree builder left them.
+proc even_tree_leaves {pattern clock window delay_cell leaf_cells} {
+  set leaves [tree_leaves $pattern $clock]
+  set lags {}
+  set latest 0.0
+  dict for {leaf flops} $leaves {
+    set time [leaf_arrival $flops $clock]
+    if {$time == ""} {
+      dict unset leaves $leaf
+      continue
+    }
+    lappend lags [list $leaf $time]
+    set latest [expr {max($latest, $time)}]
+  }
+  set lags [lsort -real -index 1 $lags]
+  set earliest [lindex $lags 0 1]
+  puts [format "leaves: %d of %s, %.1f to %.1f ps" [llength $lags] $clock $earliest $latest]
+
+  # the delay cell's own delay, measured on the earliest leaf
+  set probe [lindex $lags 0 0]
+  set buffer [delay_leaf $probe $delay_cell probe]
+  estimate_parasitics -placement
+  set step [expr {[leaf_arrival [dict get $leaves $probe] $clock] - $earliest}]
+  remove_tree_root_delay [$buffer findITerm A]
+  set delayed 0
+  foreach entry $lags {
+    lassign $entry leaf time
+    if {$latest - $time > $step + $window} {
+      delay_leaf $leaf $delay_cell $delayed
+      incr delayed
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+
+  # sizes and threshold voltages, leaf by leaf
+  set resized 0
+  set times {}
+  dict for {leaf flops} $leaves {
+    set time [leaf_arrival $flops $clock]
+    if {$latest - $time <= $window} {
+      lappend times $time
+      continue
+    }
+    set best [list [[$leaf getMaster] getName] $time]
+    foreach cell $leaf_cells {
+      $leaf swapMaster [[ord::get_db] findMaster $cell]
+      set now [leaf_arrival $flops $clock]
+      if {$now <= $latest && $now > [lindex $best 1]} {
+        set best [list $cell $now]
+      }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    lappend times [lindex $best 1]
+    incr resized
+  }
+  puts [format "leaves: %d delay cells (%.1f ps), %d resized; now %.1f to %.1f ps" $delayed $step $resized \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# the tree builder hangs each clock gate on a leaf of the core tree, one level deeper than the free
+# registers, so the gated registers land latest. Each gate moves up the tree, a buffer at a time,
+# while its registers stay no later than the latest free register; the free registers then set the
+# level's latest arrival.
+proc hoist_clock_gates {clock} {
+  set block [ord::get_db_block]
+  set gates {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set flops [tree_registers $inst]
+      lappend gates [list $inst $flops]
+      foreach flop $flops {
+        dict set gated $flop 1
+      }
+    }
+  }
+  set free {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![dict exists $gated $inst]} {
+      lappend free $inst
+    }
+  }
+  set free_latest 0.0
+  foreach flop $free {
+    set time [clock_arrival [get_pins [$flop getName]/CLK] $clock]
+    if {$time != ""} {
+      set free_latest [expr {max($free_latest, $time)}]
+    }
+  }
+  puts [format "gates: free registers latest at %.1f ps" $free_latest]
+  set moved 0
+  set delayed 0
+  foreach entry $gates {
+    lassign $entry gate flops
+    set pin [$gate findITerm CLK]
+    set before [gated_latest $flops $clock]
+    set now $before
+    while {$now > $free_latest + $::gate_tolerance} {
+      set driver [net_driver [$pin getNet]]
+      if {$driver == "" || ![single_input_cell [$driver getInst]]} {
+        break
+      }
+      set input [lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set current [$pin getNet]
+      $pin disconnect
+      $pin connect [$input getNet]
+      estimate_parasitics -placement
+      set trial [gated_latest $flops $clock]
+      if {$trial >= $now} {
+        $pin disconnect
+        $pin connect $current
+        estimate_parasitics -placement
+        break
+      }
+      set now $trial
+      incr moved
+    }
+
+    # a gate that landed its registers early gets delay cells ahead of it, as the core tree's root does
+    for {set step 0} {$step < 3 && $free_latest - $now > $::gate_tolerance} {incr step} {
+      set source [$pin getNet]
+      set name gate_delay_$delayed
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::gate_delay_cells 0]] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      lassign [center_of [$gate getBBox]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $pin disconnect
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      estimate_parasitics -placement
+      set trial [gated_latest $flops $clock]
+      foreach cell [lrange $::gate_delay_cells 1 end] {
+        if {$trial <= $free_latest + $::gate_tolerance} {
+          break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set trial [gated_latest $flops $clock]
+      }
+      if {$trial > $free_latest + $::gate_tolerance} {
+        remove_tree_root_delay [$buffer findITerm A]
+        break
+      }
+      set now $trial
+      incr delayed
+    }
+    puts [format "gates: %-45s %.1f -> %.1f ps" [plain_name $gate] $before $now]
+  }
+  global_connect
+  puts "gates: $moved moves up the tree, $delayed delay cells"
+}
+
+proc gated_latest {flops clock} {
+  set latest 0.0
+  set step [expr {max(1, [llength $flops] / 40)}]
+  for {set index 0} {$index < [llength $flops]} {incr index $step} {
+    set time [clock_arrival [get_pins [[lindex $flops $index] getName]/CLK] $clock]
+    if {$time != ""} {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  return $latest
+}
+
+# registers on the tree behind a cell (a gate or a buffer)
+proc tree_registers {root} {
+  set nets {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set flops {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend flops $inst
+      } elseif {[single_input_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
 }

@@ -74,6 +74,14 @@ foreach divider $dividers {
 }
 global_connect
 
+# a level may move its clock gates up the tree
+if {[info exists hoist_gates] && $hoist_gates} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  hoist_clock_gates $core_tree_clock
+  global_connect
+}
+
 # the core tree may start later than the clock entry, where the level gives an aim for its
 # latest register: delay cells go in at its root while that register stays within the aim, a
 # faster cell last where the slower one passes it. The dividers and the branches that hang from
@@ -84,8 +92,13 @@ if {$core_tree_latest > 0.0} {
   }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
+  # a level may give the step's estimate an offset against the extracted routes
+  set estimate_aim [expr {$core_tree_latest + ([info exists core_tree_estimate_offset] ? $core_tree_estimate_offset : 0.0)}]
   land_core_tree [root_net [lindex $clock_root_pins 0]] $core_tree_clock $clock_buffers \
-    $core_tree_cells $core_tree_latest 4
+    $core_tree_cells $estimate_aim 4
+  if {[info exists core_tree_fine_cells]} {
+    tune_core_tree $core_tree_clock $core_tree_fine_cells $estimate_aim
+  }
 }
 
 # registers on a tree of their own land where the level aims them
@@ -95,6 +108,13 @@ land_held_registers
 estimate_parasitics -placement
 if {[llength $macro_clock_pins]} {
   land_macro_clocks $macro_clock_pins $macro_clock_window $macro_clock_delay_cell
+}
+
+# a level may even out the leaves of its core tree, so that its registers land closer together
+if {[info exists leaf_window] && $leaf_window > 0.0} {
+  even_tree_leaves * $core_tree_clock $leaf_window $leaf_delay_cell $leaf_cells
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # each divided clock is then moved down the core clock tree until its registers land a set

@@ -154,6 +154,12 @@ set clock_root_pins {}
 set delay_core_registers 0
 set clock_tree_options {}
 set clock_max_skew 40
+# a trial for release 2.1 (run r33): each gate moves up the core tree while its registers land
+# more than the tolerance after the free ones. It loaded the upper nets and delayed the free
+# registers, and is off
+set hoist_gates 0
+set gate_tolerance 3.0
+set gate_delay_cells {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set repair_max_slew 290
 set setup_margin 10
 set hold_margin 15
@@ -232,7 +238,6 @@ set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL 
 # leaf, as release 1.3's did.
 set spares_at_place $release_21
 if {$release_21} {
-  set spare_anchor median
   set spare_masters {INVx2 INVx2 INVx2 INVx2 BUFx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1
                      AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 SDFHx1 SDFHx1 SDFHx1 SDFHx1}
   # the gearbox, the skew delay line's offset control and its gates, and the scaler

@@ -349,8 +349,45 @@ if {$release_line == 2} {
   set core_tree_cells {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
   set core_tree_latest 351.0
 }
+# release 2.1 keeps 15 ps below the insertion limit on the routes, at 335 ps. The clock step's
+# estimate read the latest register 13.4 and 16.0 ps above the extracted routes in the first
+# trials of run r33, so it places its whole delay cells against 335 + 13 ps on the estimate,
+# and the routed landing (Routing) sets the figure: it gives each delay cell the kind, and each
+# early leaf the size, that lands the latest register nearest below 334 ps on the extracted
+# wires, with 1.5 ps kept for the wires that the landing routes again, and a last swap of
+# threshold voltage after the final route, which moves no wire
+if {$release_21} {
+  set core_tree_latest 335.0
+  set core_tree_estimate_offset 13.0
+  set routed_clock_aim 334.0
+  set routed_clock_guard 1.5
+  set routed_clock_passes 2
+  set routed_clock_roots {clock_root_delay_input_* u_input_port.entry_data* clock_root_delay_[0-9]* *}
+  set routed_leaf_window 3.0
+  set routed_macro_masters {fakeram7_64x256}
+  # the root cells' kinds on the routes reach past the clock step's, both ways, since the step's
+  # estimate missed the routes by -16 to +2 ps in the trials of run r33
+  set routed_clock_kinds {BUFx24_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+  # the routed landing moves the input registers' leaves by a few ps, and hold repair then put
+  # two cells on one shaper input in trial I of run r33; the target allows one
+  set single_hold_inputs {in_data*}
+  set core_tree_fine_cells {}
+  foreach kind {16f_ASAP7_75t_SL 12f_ASAP7_75t_SL 12_ASAP7_75t_SL 10_ASAP7_75t_SL 8_ASAP7_75t_SL
+                16f_ASAP7_75t_L 12f_ASAP7_75t_L 12_ASAP7_75t_L 10_ASAP7_75t_L 8_ASAP7_75t_L} {
+    lappend core_tree_fine_cells BUFx$kind
+  }
+  set routed_clock_kinds [concat $core_tree_fine_cells $routed_clock_kinds]
+}
 # the tree put four SRAM clock pins 25 to 35 ps ahead of the registers' mean in one build and
 # none in the build before, with the same settings; those more than 15 ps ahead get a delay cell
+# release 2.1: leaves that land more than 3 ps ahead of the latest get a delay cell, another size
+# or the slower threshold voltage
+set leaf_window [expr {$release_21 ? 3.0 : 0.0}]
+set leaf_delay_cell BUFx3_ASAP7_75t_L
+set leaf_cells {}
+foreach size {16f 12f 12 10 8 6f 4} {
+  lappend leaf_cells BUFx${size}_ASAP7_75t_SL BUFx${size}_ASAP7_75t_L
+}
 set macro_clock_pins {fakeram7_64x256 clk clk_tx}
 set macro_clock_window 15.0
 set macro_clock_delay_cell BUFx8_ASAP7_75t_L
@@ -604,6 +641,15 @@ set clock_macro_pins {
 set divided_clocks {
   {u_clock_generator.cfg_divider* u_axi_regfile.* clk_cfg * clk_tx 40.0}
 }
+# release 2.1: the register file lands 10 ps ahead of the core clock registers, on a tap within
+# 10 ps of that aim. At the entry (a shift of 53.6 ps inside the 60 ps window) it landed 91.8 ps
+# ahead of the later core tree of release 2.0 at the crossing pairs (run r30)
+if {$release_21} {
+  set divided_clocks {
+    {u_clock_generator.cfg_divider* u_axi_regfile.* clk_cfg * clk_tx 10.0}
+  }
+  set divided_clock_window 10.0
+}
 
 # routing: global route keeps a share of each layer for pin access and the router's detours
 set routing_adjustments {
@@ -626,7 +672,6 @@ set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_SL 
 # leaf, as release 1.3's did.
 set spares_at_place $release_21
 if {$release_21} {
-  set spare_anchor median
   set spare_masters {INVx2 INVx2 INVx2 INVx2 BUFx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 NOR2x1
                      AOI21x1 AOI22x1 OAI21x1 OAI22x1 AO22x1 SDFHx1 SDFHx1 SDFHx1 SDFHx1}
   # the AXI register file, the shaper input, the corner-turn control (its SRAMs and read data

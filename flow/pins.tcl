@@ -322,3 +322,62 @@ proc pad_input_ports {patterns cells aim estimate} {
   set reach [expr {$aim == "" ? "kept as they were" : "$short still under [format %.1f $aim] ps"}]
   puts "input hold cells: [llength $pads], [llength $missed] new, $grown sized up ([join [lmap {cell count} $sizes {format "%d %s" $count $cell}] {, }]), $reach"
 }
+
+# an input to which hold repair gave two or more cells in series keeps the first alone, in the
+# smallest kind of the list that meets the margin there, or the largest where none does; the
+# target allows one hold cell on each input
+proc single_input_hold {patterns cells margin} {
+  set block [ord::get_db_block]
+  set merged 0
+  set short 0
+  foreach port [get_ports $patterns] {
+    set net [$block findNet [pad_net $port]]
+    set chain {}
+    while {$net != "NULL"} {
+      set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+      if {[llength $loads] != 1 || ![string match hold* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      lappend chain [[lindex $loads 0] getInst]
+      set net [[[lindex $chain end] findITerm Y] getNet]
+    }
+    if {[llength $chain] < 2} {
+      continue
+    }
+    set kept [lindex $chain 0]
+    set kept_net [[$kept findITerm Y] getNet]
+    # the input pads and their nets are kept from the repairs; the marks are lifted for the
+    # change and set again on the cell that stays
+    foreach inst $chain {
+      $inst setDoNotTouch 0
+      foreach pin {A Y} {
+        [[$inst findITerm $pin] getNet] setDoNotTouch 0
+      }
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $kept_net
+    }
+    foreach inst [lrange $chain 1 end] {
+      set inner [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$inner getITerms]] == 0} {
+        odb::dbNet_destroy $inner
+      }
+    }
+    set met 0
+    foreach cell $cells {
+      $kept swapMaster [[ord::get_db] findMaster $cell]
+      if {[input_slack [$kept_net getName]] >= $margin} {
+        set met 1
+        break
+      }
+    }
+    hold_pad [$kept getName] 1
+    incr merged
+    incr short [expr {!$met}]
+    puts "input hold: [plain_name $kept] alone on [get_full_name $port] as [[$kept getMaster] getName], [expr {$met ? "meets" : "short of"}] $margin ps"
+  }
+  puts "input hold: $merged inputs back to one hold cell, $short of them short of the margin"
+}

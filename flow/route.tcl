@@ -15,12 +15,38 @@ detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
 # cells are then routed
 global_route -start_incremental
 extract_parasitics -for_timing
+
+# a level may land its clock trees on the extracted routes: the touched cells lose their wires
+# and are legalized and routed again, and a second pass corrects the first on the new routes
+if {[info exists routed_clock_aim] && $routed_clock_aim > 0.0} {
+  for {set pass 1} {$pass <= $routed_clock_passes} {incr pass} {
+    set touched [land_routed_clocks $core_tree_clock [expr {$routed_clock_aim - $routed_clock_guard}] \
+      $routed_clock_roots $routed_clock_kinds $routed_leaf_window $leaf_cells]
+    puts "routed clocks: pass $pass changed [llength $touched] cells"
+    foreach inst $touched {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] != "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $build/9_route.drc.rpt -verbose 1
+    global_route -start_incremental
+    extract_parasitics -for_timing
+  }
+}
 read_budgets $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 derate_clock_branches
 unset_dont_use $hold_cells
 pad_input_ports $padded_input_ports $hold_cells [expr {$routed_hold_margin + $routed_input_pad_margin}] {}
 repair_timing -hold -hold_margin $routed_hold_margin {*}$routed_hold_options
+if {[info exists single_hold_inputs]} {
+  single_input_hold $single_hold_inputs $hold_cells $routed_hold_margin
+}
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
@@ -36,6 +62,9 @@ check_placement
 
 # reports on the extracted wires
 extract_parasitics -for_timing
+if {[info exists routed_clock_aim] && $routed_clock_aim > 0.0} {
+  trim_routed_clocks $core_tree_clock $routed_clock_aim $routed_clock_roots $routed_leaf_window
+}
 report_stage $build/9_route.report.txt
 report_level_clocks $build/9_route.clocks.txt
 report_checks -path_delay max -group_path_count 5 -scene slow > $build/9_route.setup.txt

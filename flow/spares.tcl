@@ -153,8 +153,6 @@ proc insert_spare_cells {level} {
     set regions {regfile u_axi_regfile.* input u_input_port.* read u_corner_turn.row_*}
   }
   set sums [dict create]
-  set places_x [dict create]
-  set places_y [dict create]
   foreach {region pattern} $regions {
     dict set sums $region {0 0 0}
   }
@@ -167,8 +165,6 @@ proc insert_spare_cells {level} {
       if {[spare_region_match $pattern $name]} {
         lassign [dict get $sums $region] count sum_x sum_y
         dict set sums $region [list [incr count] [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}] [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]]
-        dict lappend places_x $region [expr {([$box xMin] + [$box xMax]) / 2}]
-        dict lappend places_y $region [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
     if {[[$inst getMaster] isBlock]} {
@@ -185,13 +181,6 @@ proc insert_spare_cells {level} {
       error "no instances match $pattern"
     }
     dict set anchors $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    # a level may anchor on the median place instead, which a few far cells (port buffers at an
-    # edge, say) do not pull away from the bulk of the logic
-    if {[info exists ::spare_anchor] && $::spare_anchor == "median"} {
-      set xs [lsort -integer [dict get $places_x $region]]
-      set ys [lsort -integer [dict get $places_y $region]]
-      dict set anchors $region [list [lindex $xs [expr {$count / 2}]] [lindex $ys [expr {$count / 2}]]]
-    }
   }
 
   # top: the read data leaves the SRAMs on their east side, toward the partitions, so the

@@ -31,6 +31,12 @@ CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
 KIT_MODELS := tb/models/kit_cells.sv tb/models/clock_gate_cells.sv tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECKS_ROOT)/models/cells.v
 
+# release 2.1 holds its routed clk_tx distribution to margins of its own inside the specification's
+# limits: 15 ps on the spread across the levels and at the crossing pairs, and on the top's insertion
+ifeq ($(RELEASE_LINE)-$(RELEASE),2-2.1)
+CLOCK_MARGINS := --target hierarchy_skew_ps=85 --target crossing_skew_ps=85 --target clk_tx_top_insertion_ps=335
+endif
+
 OWN_CHECKS := check-flat-timing check-clock-skew check-insertion-delay check-word-clocks check-slvt-share \
               check-partition-area check-dividers check-scan-shift check-reset-x check-pin-order
 ifeq ($(RELEASE_LINE)-$(RELEASE),2-2.1)
@@ -82,12 +88,12 @@ clock-arrival:
 	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_measure.py $(FLAT_ARGUMENTS) --out $(CHECKS_ROOT)/$@
 
 check-clock-skew: clock-arrival
-	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check skew --instances $(PARTITION_INSTANCES) \
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check skew --instances $(PARTITION_INSTANCES) $(CLOCK_MARGINS) \
 	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt fast=$(CHECKS_ROOT)/clock-arrival/fast.txt
 
 # insertion delay is judged at the slow corner, where the tree's landing points are planned
 check-insertion-delay: clock-arrival
-	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check insertion --instances $(PARTITION_INSTANCES) \
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/clock_checks.py --check insertion --instances $(PARTITION_INSTANCES) $(CLOCK_MARGINS) \
 	  --record slow=$(CHECKS_ROOT)/clock-arrival/slow.txt
 
 check-word-clocks: clock-arrival

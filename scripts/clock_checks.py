@@ -80,6 +80,14 @@ def skew(corner, sinks, pairs, instances, targets):
         if spread(values) > limit:
             faults.append(f"{corner}: {domain} skew across the levels {spread(values):.1f} ps above {limit:g} ps")
 
+    # reported, not judged: the latest partition register at its late arrival against the
+    # earliest top register at its early arrival
+    late = [(sink[4], pin) for pin, sink in sinks.items() if sink[1] == "clk_tx" and sink[0] != "top"]
+    early = [(sink[3], pin) for pin, sink in sinks.items() if sink[1] == "clk_tx" and sink[0] == "top"]
+    if late and early:
+        (late_time, late_pin), (early_time, early_pin) = max(late), min(early)
+        lines.append(f"{corner}: clk_tx late against early {late_time - early_time:.1f} ps: latest partition register "
+                     f"{late_pin} late {late_time:.1f} ps, earliest top register {early_pin} early {early_time:.1f} ps")
     limit = targets["crossing_skew_ps"]
     worst = {}
     for launch_clock, capture_clock, launch_pin, capture_pin in pairs:
