@@ -77,6 +77,7 @@ def choose_sinks(sinks, instances):
         return pin.split("/")[0] in instances
 
     top = group(lambda pin, clock: clock == "clk_tx" and not in_partition(pin))
+    core = group(lambda pin, clock: clock == "clk_tx" and not in_partition(pin) and not INPUT_REGISTERS.search(pin))
     gated = group(lambda pin, clock: clock == "clk_tx" and in_partition(pin) and GATED_REGISTERS.search(pin))
     free = group(lambda pin, clock: clock == "clk_tx" and in_partition(pin) and not GATED_REGISTERS.search(pin))
     inputs = group(lambda pin, clock: clock == "clk_tx" and INPUT_REGISTERS.search(pin))
@@ -93,8 +94,11 @@ def choose_sinks(sinks, instances):
             raise CheckError(f"the record holds no {label}")
         return min(entries, key=lambda entry: (entry[1], entry[0]))[0]
 
-    # each choice with a stage that its clock path must pass, or must not pass
-    return [("latest top register", latest(top, "top clk_tx registers"), "clk_tx", ("top tree", True)),
+    # each choice with a stage that its clock path must pass, or must not pass; the top's latest
+    # register may stand on the core tree or on the input registers' tree
+    return [("latest top register", latest(top, "top clk_tx registers"), "clk_tx", ("clock gate", False)),
+            ("latest core tree register", latest(core, "top clk_tx registers off the input registers' tree"),
+             "clk_tx", ("top tree", True)),
             ("earliest top register", earliest(top, "top clk_tx registers"), "clk_tx", ("clock gate", False)),
             ("latest gated partition register", latest(gated, "gated partition registers"), "clk_tx",
              ("clock gate", True)),
