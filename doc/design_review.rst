@@ -836,3 +836,174 @@ responses.
        staging registers' mean, and the shift hold repair pads the ends that
        come within 10 ps.
      - ``check-flat-timing`` in shift mode (r30)
+
+Review of the release 2.1 clock distribution
+============================================
+
+The revised Clock tree section (Release 2.1 budget) went to one reviewer
+with the requirements and nothing else. The reviewer worked the budget's
+figures, hold on ``row_data`` and the shaper inputs, the staging to word
+register exception, the word clock spread and shift mode. Each row gives
+the finding, the change to the specification or the flow, and the test or
+run that settles it. Runs r35 (release 2.1 sign-off) and r33 (trials) are
+the records named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The budget's partition line (353 to 378 ps) is not r30's mid
+       arrivals (362.8 to 387.9 ps); on r30's partition the spread would be
+       94.9 ps against 85.
+     - serious
+     - The line now names its source: the partition of release 2.1 as
+       routed in trial I of run r33, whose branch comes about 9 ps earlier
+       than r30's because the landing routes the clock entry net again.
+       The spread is held by the own check on mid arrivals at SS and FF.
+     - ``check-clock-skew`` with release 2.1's margins (r35)
+   * - H2
+     - With a 335 ps insertion and an 85 ps spread the top has 8.6 to
+       9.2 ps for its own spread on r30's partition, not the 13 to 19 ps the
+       text gave.
+     - serious
+     - The budget now derives the top's window from the routed partition
+       of release 2.1 (mid 378 ps) and the landing's aim. Lifting every
+       leaf to the aim itself (trial J2 of run r33) raised the shaper
+       inputs' hold pads and left a setup miss of 5.5 ps at the inputs, so
+       the leaves are lifted towards the latest leaf below the aim.
+     - ``check-clock-skew`` and ``check-insertion-delay`` on one layout
+       (r35)
+   * - H3
+     - The latest partition register's late arrival against the top's
+       earliest early arrival is 136.0 / 102.0 ps in r30 and grows when the
+       top comes earlier.
+     - serious
+     - The specification's limits are on mid arrivals, as the sign-off and
+       own checks judge them (Revised budget); the late-against-early
+       figure is reported by ``check-clock-skew`` and listed as open in the
+       README where it stays above 100 ps. Hold across the levels is
+       judged by the flat timing check with late and early arrivals.
+     - ``check-clock-skew`` (reported), ``check-flat-timing`` hold at SS
+       and FF (r35)
+   * - H4
+     - Late against early ratios (1.14 to 1.22) exceed what a 5% derate
+       gives; the text does not say what they hold.
+     - minor
+     - Open: the arrivals are the timer's, with the constraints' 5% early
+       and late derates; why some stages exceed 1.105 was not traced in
+       this release. The skew figures use mid arrivals, which the excess
+       does not move.
+     - ``make clock-budget`` (r35); cause not traced
+   * - H5
+     - The clock step's whole cells (19 to 24 ps) against a 13 ps fixed
+       correction leave the routed landing more than its root cells' range.
+     - serious
+     - The root cells on the routes take kinds from BUFx24 SLVT to BUFx3
+       LVT, wider than the clock step's, and the leaves carry the rest:
+       each leaf's sizes span about 24 ps (r33). The wording of the
+       correction is fixed: the step aims 13 ps above 335 ps because its
+       estimate reads high.
+     - r33 trials I and J; ``check-insertion-delay`` (r35)
+   * - H6
+     - The threshold voltage swap after the final route comes after hold
+       repair, and no hold check follows it in the flow.
+     - serious
+     - Sign-off and the own flat timing check time hold on the final
+       layout at SS and FF in both modes; the swap moves no wire.
+     - sign-off ``slack`` and ``check-flat-timing`` (r35)
+   * - H7
+     - ``row_data`` hold has had no budget since release 2.0.
+     - serious
+     - Hold on ``row_data`` is repaired on the routes and judged flat
+       across the levels at SS and FF; the hold cells are counted in the
+       run record.
+     - ``check-flat-timing`` hold at SS and FF, sign-off routing overflow
+       and DRC (r35)
+   * - H8
+     - The routed landing puts the input registers' latest near the aim,
+       not at the top's mean, which raises the shaper inputs' hold need.
+     - minor
+     - The port budgets count from the register nearest the mean as read on
+       the final layout, and the routed hold repair pads the inputs that
+       miss, one hold cell on each.
+     - ``check-flat-timing`` hold on the inputs, ``scripts/input_hold_cells.py``
+       (r35)
+   * - H9
+     - What the shaper inputs' minimum delay counts from is not stated.
+     - serious
+     - The constraints set the input delays against the register nearest
+       the mean clock arrival of the top's registers (Constraints); the
+       flat check reports that register for every session.
+     - ``check-flat-timing`` (names the register, r35)
+   * - H10
+     - Which of the two cells in series on a shaper input counts as the
+       hold cell, and what happens when one cell cannot meet the margin.
+     - editorial
+     - The text now says: the HB3xp67 at the port is the port buffer; of
+       the cells behind it, the first stays, in the smallest hold cell
+       that meets the margin, or the largest, which the flow reports.
+     - ``scripts/input_hold_cells.py`` on the final netlist (r35)
+   * - H11
+     - The staging to word register exception holds; its conditions (a
+       reset of one domain, the cycle unit of the multiplier) are not
+       shown in this section.
+     - minor
+     - Unchanged since release 2.0: the formal proof and the constraint
+       (Constraints) are release 2.0's, and release 2.1 changes no RTL.
+     - sign-off ``exceptions`` and ``crossings`` (r35)
+   * - H12
+     - No release 2.1 figure for the staging to word register pairs.
+     - minor
+     - Reported by ``check-clock-skew`` as the clk_tx to clk_dac crossing
+       pairs, held to 85 ps.
+     - ``check-clock-skew`` (r35)
+   * - H13
+     - Whether the landing leaves the four partition pins alone.
+     - editorial
+     - It does: only SRAM clock pins among the macros, and only leaves that
+       drive register clock pins alone.
+     - ``check-word-clocks`` at SS and FF (r35)
+   * - H14
+     - The section does not say that the partition's clock gates open in
+       shift mode.
+     - serious
+     - They do, on ``test_enable`` (Clock gates); unchanged in release 2.1.
+     - ``check-scan-shift`` (r35)
+   * - H15
+     - Shift hold after the clk_cfg tap move and the landing.
+     - minor
+     - Shift-mode hold is judged on the final layout.
+     - ``check-flat-timing`` shift mode at SS and FF (r35)
+   * - H16
+     - Spare flops with tied clocks as unconstrained endpoints.
+     - minor
+     - Their inputs are tied low, so they are no timing endpoints; the
+       clock and flat checks count them apart.
+     - sign-off ``constrained`` (r35)
+   * - H17
+     - The clk_cfg budget line mixes late and mid arrivals; 66.4 + 21.1 +
+       5.6 is 93.1, not 91.8.
+     - editorial
+     - The line now gives the mid arrival; the growth is stated as the
+       register file's and the core tree's moves, which do not add exactly,
+       since the pairs' registers differ between the runs.
+     - ``check-clock-skew`` clk_cfg pairs (r35)
+   * - H18
+     - Inconsistent figures in the older text (2 ps left under 350, 28 ps
+       called 20, three repeater stages against four cells, FF at 0.6).
+     - editorial
+     - Corrected where they describe release 2.1; the older paragraphs
+       stay as the record of their releases.
+     - text
+   * - H19
+     - Figures without a source (hold need, HB3xp67 delays, guards, the
+       13 ps correction, the leaf window).
+     - minor
+     - The release 2.1 lines name run r33 or the flow settings.
+     - text

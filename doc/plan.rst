@@ -1072,6 +1072,266 @@ ps against 350, the clk_cfg crossing pairs at 67.1 ps at SS and 52.4 ps at
 FF, and the word clocks within 2.7 and 2.3 ps. The staging to word register
 pairs are 59.6 ps apart at SS and 34.4 ps at FF, capture last, against 100.
 
+Release 2.1 budget
+------------------
+
+Release 2.1 holds the clk_tx distribution to margins of its own inside the
+limits above, so that a later metal-only change, which reroutes a few clock
+and data nets, cannot carry a figure past its limit: the top's latest
+register at most 335 ps, the spread across the levels at most 85 ps at SS
+and at FF, and each crossing pair (clk_cfg and clk_dac against clk_tx) at
+most 85 ps. The latest partition register's late arrival against the top's
+earliest early arrival is reported beside them. The project's clock checks
+hold the routed layouts of release 2.1 to these margins; the limits stay.
+
+Release 2.0 as built
+~~~~~~~~~~~~~~~~~~~~
+
+``make clock-budget`` traces the launch clock path of chosen registers from
+the ``clk_tx`` port, with extracted wires, and cuts it into the stages of
+the distribution. Arrivals at the end of each stage in run r30 (release
+2.0), late / early, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register and stage
+     - cells
+     - SS
+     - FF
+   * - port to the root clock mux output (every path)
+     - 1
+     - 41.9 / 34.4
+     - 24.1 / 19.8
+   * - latest top register (``row_data``): core tree delay cells
+     - 2
+     - 93.4 / 79.4
+     - 55.6 / 47.6
+   * - ... then the top's core tree
+     - 7
+     - 345.2 / 298.1
+     - 236.6 / 205.0
+   * - earliest top register (``row_data``), same path
+     - 9
+     - 325.0 / 281.1
+     - 219.8 / 190.6
+   * - partition branch: trunk, centre, leaf at the partition pin
+     - 2, 1, 1
+     - 228.6 / 198.9
+     - 160.8 / 140.2
+   * - latest gated partition register (gearbox ``second``): tree ahead of the gate
+     - 3
+     - 327.8 / 284.1
+     - 232.8 / 202.3
+   * - ... the clock gate
+     - 1
+     - 355.8 / 307.3
+     - 252.5 / 218.6
+   * - ... the tree behind the gate
+     - 2
+     - 417.1 / 358.6
+     - 292.6 / 252.8
+   * - earliest free partition register (scaler): partition tree
+     - 5
+     - 389.5 / 336.0
+     - 272.9 / 236.4
+   * - earliest input register: its tree's delay cells
+     - 4
+     - 147.8 / 127.6
+     - 88.9 / 77.1
+   * - ... then the input registers' tree
+     - 6
+     - 336.3 / 292.9
+     - 219.5 / 191.7
+   * - register file (clk_cfg): divider at the clock entry
+     - 3
+     - 127.7 / 107.3
+     - 75.0 / 63.2
+   * - ... then the clk_cfg tree
+     - 4
+     - 245.7 / 209.3
+     - 156.8 / 134.2
+
+Where the figures come from:
+
+* The partition branch takes 187 ps from the root mux to the partition pins
+  at SS, over about 480 um of M6 and M7 in three repeater stages. The
+  repeater counts and sizes of trial T8 (run r27) gave nothing faster.
+* The clock gates cost one level of the partition tree. The tree builder
+  hangs each gate on a leaf of the free tree, so a gated register passes
+  three buffers, the gate and two buffers behind it (188.5 ps from the pin),
+  where the earliest free register passes five buffers (160.9 ps). That
+  level, about 28 ps at SS, is the 20 ps that the gates added to the
+  partition's registers against release 1.3, and it sets the latest
+  register of every level.
+* The spread across the levels runs from that gated register to the top's
+  earliest register, and the top's insertion from the port to its latest.
+  On r30's partition (mid 387.9 ps) a top whose latest register arrives at
+  335 ps late (about 311.5 ps mid) meets both margins only if its
+  registers lie within about 9 ps of each other.
+  The top's tree builder left them 20 ps apart in r30, and the whole delay
+  cells at its root (19 to 24 ps each) moved the top by a step that its
+  estimate could not place: the clock step's estimate read the latest
+  register 4 to 16 ps later than the extracted routes in the builds of runs
+  r27 and r33.
+* Trials T14 to T17 (run r27) moved the figures through these two effects.
+  The partition straps from the core's west edge (T14) rebuilt the
+  partition's tree about 5 ps later. The spare cells (T15 to T17) changed
+  the top's placement, its tree landed differently, and the whole-cell
+  step at its root put the top's latest register at 348.0 or 335.2 ps and
+  the spread at 88.9 to 110.4 ps.
+* The clk_cfg crossing pairs grew from 66.4 ps (r25) to 91.8 ps (r30) because
+  the register file came 21 ps earlier (its latest at 266.8 and 245.7 ps)
+  while the core tree came 6 ps later (339.6 and 345.2 ps). In r30 the /2
+  divider stayed at the clock entry, since the shift it needed (53.6 ps) lay
+  inside the 60 ps window of the tap search, and release 2.0's later core
+  tree (aim 351 ps, two faster delay cells) left it further behind.
+
+Design
+~~~~~~
+
+* Partition: unchanged. Four structures with the gates as a level nearer
+  the root were tried on the partition alone and judged at the clock step
+  (run r33): hand-built trees with the gates at the root and the free sinks
+  balanced against them (141 to 224 ps), each gate moved up the tree while
+  its registers landed late (latest register 197.6 against 190.2 ps on the
+  estimate, since the upper nets took the gates' load), the kit's largest
+  gate (ICGx8DC, 191.7 ps) and the tree builder's gate copies (none made).
+  None brought the latest register earlier.
+* Top core tree: the clock step places whole delay cells at the root. Its
+  estimate read the latest register 13.4 and 16.0 ps above the extracted
+  routes in trials A and C of run r33, so it aims at 335 + 13 = 348 ps on
+  the estimate; the routed landing, not the estimate, sets the figure.
+* Leaves: the clock step evens the top's leaves on its estimate to within
+  3 ps of the latest (a delay cell, another size or the slower threshold
+  voltage).
+* Routed landing: after the first detailed route, on the extracted wires,
+  each delay cell at the roots of the input registers' tree and of the core
+  tree takes the size and threshold voltage, from BUFx24 SLVT to BUFx3 LVT,
+  that lands the tree's latest register nearest below 332.5 ps (334 ps less
+  1.5 ps for the wires routed again). Each leaf that drives register clock
+  pins alone and lands more than 3 ps ahead of the latest leaf is then
+  lifted towards it, in the size that brings its latest register nearest
+  below it (the sizes of one leaf span about 24 ps, trial F of run r33),
+  leaves past the aim come back below it, and the
+  SRAM clock pins on leaves of their own come no earlier than the earliest
+  register. The partition pins and the divider taps are left alone. The
+  touched cells are legalized and routed again, and a second pass corrects
+  the first on the new routes. After the final route, the roots' cells and
+  the leaves past 334 ps or more than 3 ps ahead of it take the other
+  threshold voltage of their size where that lands nearer below 334 ps;
+  the twin has the footprint and pins of its cell, so no wire moves. Hold
+  is judged after it on the final layout (Verification).
+* Shaper inputs: the landing moves the input registers' leaves by a few
+  picoseconds, so the routed hold repair may find an input short again. The
+  HB3xp67 at each ``in_data`` port counts as its port buffer (Sizes); where
+  the repair puts two cells in series behind it, the first stays alone, in
+  the smallest of the kit's hold cells that meets the margin, or in the
+  largest, which the route stage's log names, since the specification
+  allows one hold cell on each input.
+* clk_cfg: the /2 divider moves to the core tree tap where the register file
+  lands 10 ps ahead of the mean core clock register, with a tap window of
+  10 ps. Its bypass follows it in shift mode as before.
+* Spare cells: none on a clock tree (Spare cells of release 2.1).
+
+Budget of release 2.1, mid arrivals (the mean of early and late), at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - budget (ps)
+     - from
+   * - partition registers
+     - 353 to 378
+     - release 2.0's partition tree behind the partition branch as release
+       2.1 routes it (trial I of run r33); the branch comes about 9 ps
+       earlier than in r30 (228.6 to 220.1 ps late at the pin), since the
+       landing routes the clock entry net again
+   * - top registers and SRAM clock pins
+     - 296 to 312
+     - latest late arrival at most 334 ps; the mid arrival of the latest
+       register runs about 22 ps below its late one in trial I
+   * - spread across the levels
+     - at most 82
+     - 378 less 296
+   * - register file (clk_cfg)
+     - about 10 below the core clock registers' mean
+     - the divider's tap
+   * - staging to word register (clk_tx to clk_dac)
+     - under 50
+     - unchanged (46.6 ps in r30)
+
+The top's registers must then lie within 16 ps of each other at SS. The
+tree builder left them 19.6 ps apart in r30; the landing lifts the early
+leaves towards the latest one, and what stays is the sizes' step, the
+leaves already at their slowest size, and up to 4 ps among the registers
+of one leaf. At FF the figures scale by
+about 0.7, and the spread by less (75.9 ps in trial I).
+
+Release 2.1 as built
+~~~~~~~~~~~~~~~~~~~~
+
+Run r35 built release 2.1 from a clean checkout, with the flow of trial M
+of run r33 (its final layouts are byte-equal to M's). Arrivals from the own
+clock checks, SS / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (r30)
+     - budget 2.1
+     - release 2.1 (r35)
+   * - partition registers, mid (ps)
+     - 362.7 to 387.8 / 254.7 to 272.7
+     - 353 to 378
+     - 354.4 to 379.7 / 249.7 to 267.5
+   * - top registers, mid (ps)
+     - 303.0 to 322.6 / 200.4 to 221.5
+     - 296 to 312
+     - 294.7 to 312.4 / 190.1 to 209.3
+   * - SRAM clock pins, mid (ps)
+     - in the top's range
+     -
+     - 295.5 to 306.6 / 193.2 to 208.2
+   * - top insertion, latest late arrival (ps; margin 335, limit 350)
+     - 345.2
+     - at most 334
+     - 334.2
+   * - spread across the levels, mid (ps; margin 85, limit 100)
+     - 84.9 / 72.3
+     - at most 82
+     - 85.0 / 77.4
+   * - clk_cfg crossing pairs (ps; margin 85, limit 100)
+     - 91.8 / 71.8
+     -
+     - 38.1 / 30.6
+   * - clk_dac crossing pairs, staging to word register (ps)
+     - 46.6 / 26.3
+     - under 50
+     - 46.6 / 26.4
+   * - latest partition register late against earliest top register early (ps)
+     - 136.0 / 105.8
+     - reported
+     - 134.5 / 109.4
+   * - word clock spread at ``dac<n>_clk`` (ps; limit 50)
+     - 4.0 / 3.5
+     -
+     - 3.5 / 3.0
+
+The top's registers came within 17.7 ps of each other at SS (19.6 ps in
+r30): the earliest is a shaper input register whose leaf was already at
+its slowest size, and the leaves of one size step apart keep a few
+picoseconds between them. The spread therefore meets its 85 ps margin only
+to the rounding of the check (the check fails it, and it stands in the
+pending list), and the top's insertion keeps 0.8 ps of its margin; both
+keep 15.0 and 15.8 ps to the specification's limits. A smaller spread needs
+either an earlier partition (its gated registers, Release 2.0 as built) or
+a top tree whose early leaves can come later than their slowest size: a
+delay cell ahead of such a leaf on the routes, which the landing does not
+yet place.
+
 Power grid
 ==========
 
@@ -1666,6 +1926,106 @@ configurations of its own (Engineering change 1.2).
 Figures in this document name the run that made them: run r01 for the
 partition synthesis and the first synthesis for the outlines and the top
 cell count. Every other figure is planned.
+
+Spare cells of release 2.1
+==========================
+
+Release 2.1 seeds spare cells again, in the flow rather than in an ECO:
+the place stage puts the clusters in after legalization and before the
+clock tree, so that the tree, the repairs and the routes are built around
+them, and the clk_tx margins are measured with them in. Each cluster holds
+22 LVT cells and its tie cell, all 0.27 um high:
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - INVx2
+     - 4
+     - polarity, the flop's output and the multiplexer's inverted select
+   * - BUFx2, BUFx4
+     - 2, 1
+     - drive of a longer wire
+   * - NAND2x1
+     - 3
+     - gate on a status or control path, or a reset value
+   * - NOR2x1
+     - 3
+     - gate on a status or control path, or a reset value
+   * - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - 1 each
+     - two-level gate in one cell
+   * - AO22x1
+     - 1
+     - 2:1 multiplexer, for a load enable
+   * - SDFHx1
+     - 4
+     - register bits
+   * - TIELOx1
+     - 1
+     - ties every spare input low
+
+The change of release 1.3 found no flop, INVx2 or NOR2 left in the west
+clusters of release 1.2, which held one flop, two INVx2 and two NOR2 each.
+Each cluster of release 2.1 therefore holds four flops, four INVx2 and
+three NOR2: two register bits with a load enable and their gates, or four
+bare bits.
+
+A spare flop's clock pin is tied low with its other inputs, and the flop
+stands on no scan chain. On a tree leaf it would draw clock power at every
+edge and load the leaf, whose registers the routed landing balances to a
+few picoseconds; with its clock tied, a change that takes it routes the
+clock from the nearest leaf of its domain, as release 1.3's change did, and
+leaves it out of scan, as release 1.3's flops were. The floorplan check
+counts such flops apart from the chains and fails on a spare flop whose
+clock is not tied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - anchor (the mean place of the named logic)
+   * - top
+     - ``regfile``
+     - ``axi_regfile``
+   * - top
+     - ``input``
+     - the shaper input registers of ``input_port``
+   * - top
+     - ``control``
+     - the corner-turn control: sequencer, bank addresses and row flags,
+       the SRAMs and the read data registers left out
+   * - top
+     - ``shadow``
+     - ``config_shadow``
+   * - top
+     - ``read``
+     - the read data registers, moved to the SRAMs' east edge
+   * - partition
+     - ``gearbox``
+     - the four sub-lanes' gearboxes
+   * - partition
+     - ``skew``
+     - the skew delay lines' offset control and their clock gates
+   * - partition
+     - ``scaler``
+     - the scale, round and clip register
+
+Each cluster fills the free sites nearest its anchor within 10 um in x and
+y, so that a spare cell is at most about 15 um from the anchor, a few
+picoseconds of wire at 1,125 MHz. The anchor is the mean place of the
+logic, as in release 1.2. For the register file this lies about 30 to
+45 um west of the bulk of its cells, which a tenth of its cells at the west
+ports pull aside; the median place (trial K of run r33) moved the top's
+placement and its clock tree and was not taken. That gives 66 spare cells (69 with the
+tie cells) in each partition against release 1.2's 45, and 110 (115) at the
+top against 105. ``make spare-map`` writes the spare map of the final
+layouts (level, cluster, cell, kind and place) and checks the counts, the
+kinds of each cluster, the ties and the reach; it is one of the own checks
+of ``make signoff``.
 
 Engineering change 1.2
 ======================
