@@ -432,3 +432,41 @@ record beside this table.
      - 0
      - 4,937.3 (partition); 6,047.0 (top cells)
      - r32_release.rst
+   * - r33
+     - 8c39862 to 9695106
+     - both
+     - release 2.1 trials: the clk_tx budget of the rebuilt r30, five
+       partition structures (judged at the clock step) and trials A to M at
+       the top, each routed and measured by the own clock checks
+     - +63.4 (top, flat, trial M)
+     - 0
+     - +3.3 (flat, shift, FF, trial M)
+     - 0
+     - -
+     - -
+     - r33_release_21_trials.rst
+   * - r34
+     - 9695106
+     - both
+     - release 2.0: ``make release-2.0`` from a clean checkout; final DEFs
+       and LEF abstracts byte-equal to the rebuilds of r30's commit
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - r34_release_20_rebuild.rst
+   * - r35
+     - 9695106
+     - both
+     - release 2.1: ``make signoff`` from a clean checkout with
+       ``--record``; both sign-offs PASS with release 2.1's power goals;
+       every own check passes but the spread margin (85.0 ps against 85)
+     - +66.3 (partition); +78.3 (top)
+     - 0
+     - +6.3 (partition, shift, FF); +6.4 (top, FF)
+     - 0
+     - 0
+     - 4,949.2 (partition); 5,730.1 (top cells)
+     - r35_release_21_signoff.rst

@@ -25,6 +25,19 @@ dac_channel-2.0,setup_slack_ns,0.066708
 dac_channel-2.0,synth_cells,27518
 dac_channel-2.0,timed_endpoints,29280
 dac_channel-2.0,wire_length_um,137972
+dac_channel-2.1,cell_area_um2,4949.17
+dac_channel-2.1,core_area_um2,9335.87
+dac_channel-2.1,die_area_um2,9741.77
+dac_channel-2.1,excepted_endpoints,992
+dac_channel-2.1,exceptions,5
+dac_channel-2.1,hold_slack_ns,0.006316
+dac_channel-2.1,multicycles,2
+dac_channel-2.1,period_ns,0.888889
+dac_channel-2.1,power_mw,14.779
+dac_channel-2.1,setup_slack_ns,0.066323
+dac_channel-2.1,synth_cells,27518
+dac_channel-2.1,timed_endpoints,29280
+dac_channel-2.1,wire_length_um,138024
 dac_channel-eco,cell_area_um2,5092.78
 dac_channel-eco,core_area_um2,9335.87
 dac_channel-eco,die_area_um2,9741.77
@@ -72,6 +85,23 @@ dac_serializer-2.0,setup_slack_ns,0.064516
 dac_serializer-2.0,synth_cells,17709
 dac_serializer-2.0,timed_endpoints,38868
 dac_serializer-2.0,wire_length_um,1.83913e+06
+dac_serializer-2.1,bench_cycles_per_block,64
+dac_serializer-2.1,bench_latency_cycles,83
+dac_serializer-2.1,bench_samples_per_block,1984
+dac_serializer-2.1,cell_area_um2,5730.07
+dac_serializer-2.1,core_area_um2,207221
+dac_serializer-2.1,die_area_um2,208222
+dac_serializer-2.1,excepted_endpoints,7960
+dac_serializer-2.1,exceptions,10
+dac_serializer-2.1,hold_slack_ns,0.006413
+dac_serializer-2.1,max_delays_ns,0.888889
+dac_serializer-2.1,multicycles,6
+dac_serializer-2.1,period_ns,0.888889
+dac_serializer-2.1,power_mw,219.306
+dac_serializer-2.1,setup_slack_ns,0.078257
+dac_serializer-2.1,synth_cells,17712
+dac_serializer-2.1,timed_endpoints,38868
+dac_serializer-2.1,wire_length_um,1.78467e+06
 dac_serializer-eco,bench_cycles_per_block,64
 dac_serializer-eco,bench_latency_cycles,83
 dac_serializer-eco,bench_samples_per_block,1984
