@@ -9,15 +9,116 @@ of the management bridge and the scan pins enter on the west edge. The four
 DAC buses, each with its forwarded word clock, leave on the east edge. No
 signal pin stands on the north or south edge. The ports and registers are
 specified in the interface specification, and the design in the
-specification. These notes describe release 2.0, which lays out both levels
-again from the RTL of release 1.3 with clock gates in the partition, and
-keeps the outline, pins and pin orders of release 1.3. The Release 2.0
-section gives the figures of run r30, which builds and signs off release
-2.0 from a clean checkout. The sections after it were written for releases
-1.3 and 1.2, with the figures of runs r25 and r20. They hold for release 2.0
-where they describe the outline, the pins, the pin orders, the clocks at the
-ports, the resets and the DAC interface, and not where they describe the
-layout inside the outline, the spare cells or the changes of 1.2 and 1.3.
+specification. These notes describe release 2.1, which lays out both levels
+of release 2.0 again with spare cells and a clk_tx distribution landed on
+the routes, and keeps the function, outline, pins and pin orders of release
+2.0 (and of release 1.3). The Release 2.1 section gives the figures of run
+r35, which builds and signs off release 2.1 from a clean checkout; the
+Release 2.0 section those of run r30. The sections after them were written
+for releases 1.3 and 1.2, with the figures of runs r25 and r20. They hold
+for releases 2.0 and 2.1 where they describe the outline, the pins, the pin
+orders, the clocks at the ports, the resets and the DAC interface, and not
+where they describe the layout inside the outline, the spare cells or the
+changes of 1.2 and 1.3.
+
+Release 2.1
+===========
+
+Release 2.1 keeps the function of release 2.0, ID 0x4453_0003 included, and
+its outline, ports, pin orders and the pins and arcs of the DAC timing view.
+It is a layout release: both levels are laid out again from the same RTL
+with spare cells, and the top's clk_tx distribution is landed on the routes
+so that its figures keep margin for a metal-only change (specification,
+Clock tree, Release 2.1 budget). It drops into the place of release 2.0
+with no change to the chip's wiring. Figures are those of run r35, the
+sign-off of release 2.1 from a clean checkout, against run r30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 (r30)
+     - release 2.1 (r35)
+   * - power at TT on the workload, partition
+     - 14.77 mW
+     - 14.78 mW
+   * - power at TT on the workload, top with partitions and SRAMs
+     - 224.47 mW
+     - 219.31 mW
+   * - static drop, worst rail, partition / top
+     - 0.44% / 1.66%
+     - 0.44% / 1.66%
+   * - cell area, partition / top
+     - 4,937.3 / 6,047.0 um2
+     - 4,949.2 / 5,730.1 um2
+   * - partition utilization in the same outline
+     - 53.4%
+     - 53.5%
+   * - spare cells
+     - none
+     - 66 in each partition in 3 clusters, 110 at the top in 5 (tie
+       cells not counted)
+   * - clk_tx insertion to the top's registers, SS
+     - 345.2 ps
+     - 334.2 ps
+   * - clk_cfg insertion, SS
+     - 245.7 ps
+     - 296.1 ps
+   * - clk_tx spread across the levels, SS / FF
+     - 84.9 / 72.3 ps
+     - 85.0 / 77.4 ps
+   * - word clock spread at ``dac<n>_clk``, SS / FF
+     - 4.0 / 3.5 ps
+     - 3.5 / 3.0 ps
+
+What changes for the chip:
+
+* Netlists, SPEF, Liberty values and GDS are new at both levels; the LEF
+  abstracts and pin orders are compared below.
+* clk_cfg lands about 50 ps later than in release 2.0 (its insertion at
+  296.1 against 245.7 ps at SS), with the register file on a tap of the
+  core tree 10 ps ahead of the core clock registers' mean. The AXI ports
+  are timed against the ``cfg_clk`` output, which follows the register
+  file's tree, and the top's sign-off meets their constraints in both
+  modes; the chip's timing of the management bridge must be run again on
+  the new views.
+* Spare cells: 110 at the top in five clusters and 66 in each partition in
+  three, each cluster with four scan flops (specification, Spare cells of
+  release 2.1). ``make spare-map`` lists every spare cell with its cluster,
+  kind and place. A metal-only change that takes a spare flop routes its
+  clock from the nearest leaf of its domain and leaves it out of scan; the
+  change's own sign-off then checks the clock figures again.
+* The shaper inputs keep one hold cell each behind the HB3xp67 port buffer;
+  the ports' timing budgets are those of release 2.0.
+* New test patterns are needed for the new netlists, as for release 2.0.
+
+Views of release 2.1
+--------------------
+
+The views of run r35 were compared with those of release 2.0 as ``make
+release-2.0`` rebuilt them from the same checkout (run r34):
+
+.. list-table:: Views of release 2.1 against release 2.0 (runs r35 and r34)
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - LEF abstract
+     - byte-equal
+     - byte-equal
+   * - pin order
+     - every pin row equal
+     - every pin row equal
+   * - Liberty, SS, TT and FF (and shift mode at the top)
+     - the same 1,553 pins, directions and 2,097 arcs at every corner, new
+       values
+     - the same 6,209 pins, directions and 8,315 arcs (8,316 in shift
+       mode) at every corner, new values
+   * - DAC timing view
+     -
+     - the same constraints (``dac_route.sdc`` equal); the window moved by
+       under 2.5 ps
 
 Release 2.0
 ===========

@@ -470,3 +470,15 @@ record beside this table.
      - 0
      - 4,949.2 (partition); 5,730.1 (top cells)
      - r35_release_21_signoff.rst
+   * - r36
+     - 9695106
+     - both
+     - release 2.1: ``signoff run --release`` for ``dac_channel_2.1`` and
+       ``dac_serializer_2.1`` on the r35 build, lock in reach
+     - +66.3 (partition); +78.3 (top)
+     - 0
+     - +6.3 (partition); +6.4 (top)
+     - 0
+     - 0
+     - 4,949.2 (partition); 5,730.1 (top cells)
+     - r36_release_21_release.rst
