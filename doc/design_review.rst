@@ -840,10 +840,10 @@ responses.
 Review of the release 2.1 clock distribution
 ============================================
 
-The revised Clock tree section (Release 2.1 budget) went to one reviewer
-with the requirements and nothing else. The reviewer worked the budget's
-figures, hold on ``row_data`` and the shaper inputs, the staging to word
-register exception, the word clock spread and shift mode. Each row gives
+The revised Clock tree section (Release 2.1 budget) was reviewed afresh
+against the requirements alone, with no other document. The review worked
+the budget's figures, hold on ``row_data`` and the shaper inputs, the
+staging to word register exception, the word clock spread and shift mode. Each row gives
 the finding, the change to the specification or the flow, and the test or
 run that settles it. Runs r35 (release 2.1 sign-off) and r33 (trials) are
 the records named.
@@ -873,10 +873,10 @@ the records named.
        text gave.
      - serious
      - The budget now derives the top's window from the routed partition
-       of release 2.1 (mid 378 ps) and the landing's aim. Lifting every
-       leaf to the aim itself (trial J2 of run r33) raised the shaper
-       inputs' hold pads and left a setup miss of 5.5 ps at the inputs, so
-       the leaves are lifted towards the latest leaf below the aim.
+       of release 2.1 (mid 378 ps) and the landing's aim, and the routed
+       landing lifts the early leaves towards the latest one. The window
+       is met only to the rounding of the check in the release layout
+       (85.0 ps, run r35), which stays in the pending list.
      - ``check-clock-skew`` and ``check-insertion-delay`` on one layout
        (r35)
    * - H3

@@ -43,7 +43,7 @@ Judged at the clock step on the step's estimate, on the partition alone
      - kept
    * - P1
      - hand-built trees: gates at the root and balanced free branches,
-       three or four levels (earlier session of this run)
+       three or four levels (tried before trial A)
      - 190 to 224
      - dropped
    * - P2

@@ -17,9 +17,9 @@ passed; one own check failed, so make exited 2.
    check-scan-shift pass, check-reset-x pass, check-pin-order pass, check-spares pass
    skew: FAIL slow: clk_tx skew across the levels 85.0 ps above 85 ps
 
-The clone stood where the project's ``../shared`` does not exist, so the
+The clone stood out of reach of the lock's reference copy, so the
 sign-off's lock check had nothing to compare and was not applicable; the
-release runs of r36 ran in the same checkout with the lock in reach, and
+release runs of r36 ran in the same checkout with the reference in reach, and
 ``signoff lock`` there gave LOCK PASS. The final DEFs are byte-equal to
 those of trial M of run r33 (SHA-256 ``973a698add0c5c49...`` for the
 partition, ``2713fc9bbe03d638...`` for the top).

@@ -4,9 +4,9 @@ r36: release 2.1 under the release bars
 ``signoff run signoff/dac_channel_2.1.toml --release`` and then
 ``signoff run signoff/dac_serializer_2.1.toml --release`` ran on the build
 and clean checkout of run r35 (commit 9695106), against the record in
-``runs/signoff.csv`` that r35 wrote, one after the other. ``../shared`` was
-in reach of the checkout for these runs, so the lock check ran; ``signoff
-lock`` there gave LOCK PASS.
+``runs/signoff.csv`` that r35 wrote, one after the other. The lock's
+reference copy was in reach of the checkout for these runs, so the lock
+check ran; ``signoff lock`` there gave LOCK PASS.
 
 .. code-block:: text
 

@@ -224,9 +224,9 @@ built and signed off with `--record` (both levels SIGNOFF PASS; every own
 check passed but the spread margin of release 2.1, which is pending). Run
 r36 then ran `signoff run signoff/NAME.toml --release` for `dac_channel_2.1`
 and `dac_serializer_2.1` on the same build and checkout, against the record
-in `runs/signoff.csv` that r35 wrote; the checkout of r35 stood where
-`../shared` is out of reach, so its lock check was not applicable, and
-r36 ran with it in reach (`signoff lock`: LOCK PASS). The commits after
+in `runs/signoff.csv` that r35 wrote; the lock's reference copy was out of
+reach of r35's checkout, so its lock check was not applicable, and r36
+ran with it in reach (`signoff lock`: LOCK PASS). The commits after
 9695106 change the records, the documents, the pending list and the clock
 budget tracer, none of which the layouts read.
 
