@@ -195,7 +195,8 @@ Items of release 2.0 that were not taken
   the top's own cells at 65.98 mW on the rebuilt r30 (clock 4.97,
   sequential 12.34, combinational 48.66), 60.62 mW in trial I and
   58.68 mW in trial J, with every margin met in J. Trial K took it with the
-  median anchors and missed setup by 5.5 ps at an input; which of the two
+  median anchors and missed setup by 5.5 ps on a path from a top input port
+  to ``u_input_port.rotate_select[20]``; which of the two
   changes caused the miss was not found before the release build, so the
   recovery is left out of release 2.1 and listed as open.
 * The shaper input port cell: r30 had 282 shaper inputs with a setup or

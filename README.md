@@ -151,9 +151,9 @@ are:
   partition's straps from the core's west edge took its static drop from
   0.444% to 0.349% but landed its registers 17.8 ps later (spread 99.1 ps);
   SLVT back to LVT took the top's own power from 60.6 to 58.7 mW with the
-  margins met on trial I's layout, but missed setup by 5.5 ps at a shaper
-  input with the median spare anchors of trial K, and was left out before
-  its cause was found; the shaper input port cell was not tried (29 inputs
+  margins met on trial I's layout, but missed setup by 5.5 ps on a path from
+  a top input port to `u_input_port.rotate_select[20]` with the median
+  spare anchors of trial K, and was left out before its cause was found; the shaper input port cell was not tried (29 inputs
   carry a repair cell behind it in r35, against 282 in r30).
 * The register file's spare cluster stands on the mean place of its logic,
   about 30 to 45 um west of most of its cells.
