@@ -1453,9 +1453,12 @@ asserted at once and released through a synchronizer in every domain it
 enters, so release needs no timing against any clock. The constraints
 require only that an assertion reaches the synchronizers within one core
 cycle of the pin. The flops behind the synchronizers are reset
-synchronously, so clk_tx must run while a reset is asserted. The testbench holds both resets for at least
-16 core cycles at power-up and 20 after scan shift, and shorter holds have
-not been simulated.
+synchronously, so clk_tx must run while a reset is asserted. Each reset must
+be asserted for at least one clk_tx cycle, which gives its whole effect: the
+assertion clears the synchronizer at once, and its output stays low for two
+edges of its clock after the release. The testbench holds both resets for 16
+core cycles or more at power-up and 20 after scan shift; shorter holds have not
+been simulated.
 
 The outcome of each reset alone and of both is given in the interface
 specification (Resets). The points that concern integration are these:
@@ -1525,7 +1528,7 @@ Bring-up
 At power-up both resets are asserted with clk_tx running, and ``test_mode``
 and ``scan_en`` low. Both are then released, in either order. The clocks
 start in phase, and the DAC first samples idle words (codes of 0x80). ID can
-be read first, and revision 2 in its bits 15:0 confirms offset binary codes at
+be read first, and a revision of 2 or more in its bits 15:0 confirms offset binary codes at
 the DAC ports. The CHANNEL registers are written next where other than the
 default settings are wanted, and blocks can then be sent, each beginning with
 ``in_start``. A resync is not needed after such a start.

@@ -445,7 +445,7 @@ Software identifies the block by bits 31:16 of ID alone. The revision in bits
      - 1.2
      - DAC codes in offset binary (Sample formats), every AXI response OKAY
    * - 3
-     - 1.3
+     - 1.3, 2.0 and 2.1
      - as revision 2, and SLVERR on unmapped addresses
 
 Bits not listed read as 0 and ignore writes. For CHANNEL registers, byte strobe
@@ -482,11 +482,12 @@ Handshake
 ---------
 
 The ready outputs are registered. When ``axi_awvalid`` and ``axi_wvalid`` are
-both high in a cycle, no write response is pending and the ready outputs are
-low, the slave raises ``axi_awready`` and ``axi_wready`` together for one
+both high in a cycle, no write response is pending (``axi_bvalid`` low in that
+cycle) and the ready outputs are low, the slave raises ``axi_awready`` and ``axi_wready`` together for one
 cycle in the next cycle. The register is written at that handshake edge, and
 ``axi_bvalid`` rises with it and holds until ``axi_bready``. Reads work the
-same way with ``axi_arready``, and ``axi_rvalid`` with ``axi_rdata`` rises at
+same way with ``axi_arready``, while no read response is pending
+(``axi_rvalid`` low in that cycle), and ``axi_rvalid`` with ``axi_rdata`` rises at
 the address handshake edge and holds until ``axi_rready``. The read data is
 the register's value in the cycle of the handshake, and the response code is
 set by the address of that handshake (Responses). Reads and writes are
@@ -543,11 +544,13 @@ there or at the next edge.
    * - partitions
      - pipelines cleared, tail zero, gearbox empty, offset history idle,
        active offsets zero, staging idle
-     - run on, take the defaults at the next ``row_first``
+     - run on; a block takes the defaults if the second clk_cfg edge after
+       the assertion is at or before its edge L+2 (Configuration and status
+       timing), and its old settings otherwise
      - as tx alone
    * - DAC ports
-     - idle words (codes 0x80) within two word-clock periods, word clocks
-       running
+     - idle words (codes 0x80) on ``dac<n>_data`` from the eighth clk_tx edge
+       after the assertion at the latest, word clocks running
      - run on
      - word clocks stop low
    * - registers
@@ -564,6 +567,13 @@ there or at the next edge.
      - phase held at 2, clk_cfg, ``cfg_clk``, clk_dac and ``dac<n>_clk``
        stop low
 
+The columns refer to each reset as the clock generator sees it, from the
+assertion of its pin to the third clk_tx edge after its release, so a reset
+asserted in the cycle after the other's release gives the outcome of both.
+The entry presented in the cycle in which ``tx_rst_n`` falls is still taken,
+with its status event, and entries of later cycles are ignored. Each reset
+must be asserted for at least one clk_tx cycle, which gives its whole effect.
+
 After a tx reset, the first entry that the input register takes is the one
 presented between edges k+2 and k+3. An entry presented before edge k+2 is
 ignored. A block in progress at the assertion is dropped, so the shaper must
@@ -574,12 +584,13 @@ After a cfg reset, the first AXI handshake is at clk_cfg edge k'+4, for a
 request already presented, because the ready outputs can rise at k'+3. A
 transfer whose address handshake came before the reset and whose response
 was not yet taken gets no response, so the management bridge must be reset
-with ``cfg_rst_n``. A status event while the cfg reset is active is not
-recorded.
+with ``cfg_rst_n``. A status event is recorded only if its clk_tx edge comes
+after clk_cfg edge k'+1.
 
 While both resets are asserted, clk_cfg stops, and k' counts the clk_cfg edges
-after it restarts. When the hold ends, the word register first takes a word
-at the first edge where the phase becomes 0. ``dac<n>_clk`` stays low at that
+after it restarts. When the hold ends, ``cfg_clk`` first rises at the first
+edge where the phase becomes 0, and the word register first takes a word at
+the next such edge, four core cycles later. ``dac<n>_clk`` stays low at that
 edge and gives its first rising edge at the next edge where the phase
 becomes 3, three core cycles later, so the first word that the DAC takes is
 an idle word (124 codes of 0x80). What the DAC takes just before the clocks
