@@ -41,7 +41,18 @@ set_output_delay {*}$shift_clock -min 0 $data_outputs
 set_output_delay {*}$shift_clock -max 3000 [get_ports dac*_clk]
 set_output_delay {*}$shift_clock -min 0 [get_ports dac*_clk]
 
-# Asynchronous resets: each reaches only its synchronizers, and assertion must land there within one core cycle.
+# Asynchronous resets. The timer searches through the clear arcs of the synchronizer flops, so that every path
+# of an assertion is timed: each reset port reaches its synchronizers and, through their clear arcs, the one
+# ordinary flop after each; cfg_rst_n also reaches the AXI ready and valid outputs and bit 1 of the response
+# codes through the output gates of the register file. No other register input is reached; the project's
+# reset-path check holds that. Assertion must land at the synchronizers and their flops within one core cycle.
 # Release is synchronized, so there is no hold requirement.
+set ::sta_preset_clear_arcs_enabled 1
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports {tx_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {tx_rst_n cfg_rst_n}]
+
+# The gated AXI outputs fall with the clk_cfg synchronizer's output, before any clock edge, and the bridge sees
+# them at its next cfg_clk edge, so that path gets one clk_cfg cycle: in shift mode that is one cycle of
+# scan_clk, which then clocks the register file. The output delay counts within it.
+set axi_gated_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_arready axi_rvalid axi_bresp[1] axi_rresp[1]}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to $axi_gated_outputs

@@ -153,15 +153,23 @@ still fails there and stands in the pending list.
    * - C2
      - The asynchronous assertion of a reset reached synchronous-reset flops
        and the dividers without synchronization, so they could see it at
-       different edges.
+       different edges. Through the register file's gated ready and valid
+       outputs, the assertion of ``cfg_rst_n`` also reached the setting,
+       STATUS, response and read data registers and the resync request, so
+       a write at the edge after it could apply in part.
      - serious
      - One ordinary flop follows each reset synchronizer, and every
        synchronous reset uses it. The AXI outputs are gated by both the
-       synchronizer and that flop.
+       synchronizer and that flop, and the synchronizer output drives those
+       gates alone: every register takes registered state only. The path
+       from ``cfg_rst_n`` to the gated outputs gets one clk_cfg cycle, timed
+       through the clear arcs.
      - top bench ``reset_tx``, ``reset_cfg`` and ``reset_both`` runs, which
-       pass, and the own four-state reset check (reset X), the sign-off
-       crossing check and the timed reset assertion in the constraints, not
-       yet run at sign-off
+       pass; the own four-state reset check (reset X); the own reset-path
+       check on the final netlist (run r37), which finds 120 register inputs
+       reached on release 2.1's RTL and none on release 2.2's; the sign-off
+       crossing check and the sign-off timing of both modes with the clear
+       arcs searched (run r37)
    * - C3
      - A resync corrected a partition's divider, but its words stayed one
        word behind the other channels.

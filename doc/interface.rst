@@ -445,7 +445,7 @@ Software identifies the block by bits 31:16 of ID alone. The revision in bits
      - 1.2
      - DAC codes in offset binary (Sample formats), every AXI response OKAY
    * - 3
-     - 1.3, 2.0 and 2.1
+     - 1.3, 2.0, 2.1 and 2.2
      - as revision 2, and SLVERR on unmapped addresses
 
 Bits not listed read as 0 and ignore writes. For CHANNEL registers, byte strobe
@@ -546,7 +546,8 @@ there or at the next edge.
        active offsets zero, staging idle
      - run on; a block takes the defaults if the second clk_cfg edge after
        the assertion is at or before its edge L+2 (Configuration and status
-       timing), and its old settings otherwise
+       timing), and its old settings otherwise, or a write whose handshake
+       would fall at the first edge (below)
      - as tx alone
    * - DAC ports
      - idle words (codes 0x80) on ``dac<n>_data`` from the eighth clk_tx edge
@@ -586,6 +587,17 @@ transfer whose address handshake came before the reset and whose response
 was not yet taken gets no response, so the management bridge must be reset
 with ``cfg_rst_n``. A status event is recorded only if its clk_tx edge comes
 after clk_cfg edge k'+1.
+
+A write whose handshake would fall at the first clk_cfg edge after the
+assertion of ``cfg_rst_n`` applies whole: the ready outputs are already low,
+so the bridge sees no handshake and gets no response, but the registers take
+the whole write at that edge, from registered state only, and the defaults
+at the next edge. A block whose edge L+2 (Configuration and status timing)
+comes at or after that first edge and before the next one takes the written
+settings. A RESYNC in such a write is dropped with the pending resync when
+the reset is held for three clk_tx cycles or more; after a shorter hold it
+may be issued, which changes no divider already in phase (Resync). No
+register takes part of a write.
 
 While both resets are asserted, clk_cfg stops, and k' counts the clk_cfg edges
 after it restarts. When the hold ends, ``cfg_clk`` first rises at the first

@@ -539,7 +539,16 @@ reset, because ASAP7 has no scan flop with an asynchronous reset.
 
 The AXI ready and valid outputs are low while either the cfg synchronizer
 output or the registered cfg reset is active, through a gate after their
-output flops, so they are low even before a clock edge. What each reset does
+output flops, so they are low even before a clock edge; bit 1 of each
+response code passes the gate with its valid. The synchronizer output drives
+those gates alone. Every register of the register file, and
+``resync_pulse`` to ``config_shadow``, takes registered state only: the write
+and read enables come from the ready registers before the gate, and the
+response clears from the response registers. So no register takes a value
+from a reset pin except through its synchronizer and the flop after it, and
+a write whose handshake would fall at the first clk_cfg edge after the
+assertion applies whole. The own reset-path check holds this on the final
+netlist. What each reset does
 alone and together, and when each port first accepts a transfer, is in the
 interface specification (Resets).
 
@@ -572,11 +581,14 @@ cycle:
 The only timing exceptions are these, each with its reason written beside it
 in the constraints:
 
-* The reset ports reach only their synchronizers. Assertion gets a maximum
-  delay of one core cycle and release needs no hold check, because it is
-  synchronized.
+* Each reset port reaches its synchronizers and, through their clear arcs,
+  the one flop after each. Assertion gets a maximum delay of one core cycle
+  and release needs no hold check, because it is synchronized.
 * The path from ``cfg_rst_n`` through the gate to the AXI ready and valid
-  outputs gets one clk_cfg cycle.
+  outputs and bit 1 of the response codes gets one clk_cfg cycle, in shift
+  mode one scan_clk cycle. The constraints make the timer search through the
+  flops' clear and preset arcs, so the flow, the sign-off timing and the flat
+  timing check all time this path.
 * At the top, the partition's timing view shows ``dac_data`` as an arc from
   clk_tx. The word register takes only the clk_tx edge where clk_dac rises,
   three core cycles before the forwarded edge that samples the word, so that
@@ -1901,6 +1913,10 @@ fails when any of them fails or does not run:
    * - reset X
      - a short four-state simulation in which no control output is unknown
        after reset
+   * - reset paths
+     - every endpoint that ``tx_rst_n`` or ``cfg_rst_n`` reaches on the top's
+       final netlist, with the timer searching through the clear arcs: only
+       the synchronizers, the flop after each and the gated AXI outputs
 
 A CI check also holds the placed design and the flow settings to the
 floorplan and scan rules (utilization, keep-outs, pin sides, macro

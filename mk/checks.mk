@@ -31,15 +31,16 @@ CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(VIEWS)/$(PARTITION).lef
 KIT_MODELS := tb/models/kit_cells.sv tb/models/clock_gate_cells.sv tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECKS_ROOT)/models/cells.v
 
-# release 2.1 holds its routed clk_tx distribution to margins of its own inside the specification's
-# limits: 15 ps on the spread across the levels and at the crossing pairs, and on the top's insertion
-ifeq ($(RELEASE_LINE)-$(RELEASE),2-2.1)
+# releases 2.1 and 2.2 hold their routed clk_tx distribution to margins of their own inside the
+# specification's limits: 15 ps on the spread across the levels and at the crossing pairs, and on the
+# top's insertion
+ifneq ($(filter 2-2.1 2-2.2,$(RELEASE_LINE)-$(RELEASE)),)
 CLOCK_MARGINS := --target hierarchy_skew_ps=85 --target crossing_skew_ps=85 --target clk_tx_top_insertion_ps=335
 endif
 
 OWN_CHECKS := check-flat-timing check-clock-skew check-insertion-delay check-word-clocks check-slvt-share \
-              check-partition-area check-dividers check-scan-shift check-reset-x check-pin-order
-ifeq ($(RELEASE_LINE)-$(RELEASE),2-2.1)
+              check-partition-area check-dividers check-scan-shift check-reset-x check-reset-paths check-pin-order
+ifneq ($(filter 2-2.1 2-2.2,$(RELEASE_LINE)-$(RELEASE)),)
 OWN_CHECKS += check-spares
 endif
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
@@ -176,6 +177,34 @@ check-partition-area-selftest:
 	  --top-def $(CHECK_CASES)/partition_area/top.def --lef $(TECH_LEF) $(CELL_LEFS) $(CHECK_CASES)/partition_area/partition.lef
 	@grep -F -q "channel between u_channel1 and u_channel2 is 14.040 um wide" $(CHECKS_ROOT)/$@/report.txt \
 	  || { echo "the channel fault of the case is missing"; exit 1; }
+
+# reset paths: with the timer searching through the clear arcs, each reset port of the top reaches
+# only its synchronizers (their clear pins, and the second stage's input through the first stage's
+# clear arc), the one ordinary flop behind each, and for cfg_rst_n the AXI ready and valid outputs
+# and bit 1 of the response codes through the register file's output gates (the specification,
+# Resets and modes); no other register input
+RESET_SYNC_PINS = u_clock_generator.u_$(1)_sync.stage*_n*/RESETN u_clock_generator.u_$(1)_sync.stage2_n*/D
+RESET_GATED_OUTPUTS := axi_awready axi_wready axi_bvalid axi_arready axi_rvalid axi_bresp[1] axi_rresp[1]
+RESET_PATH_RULES = $(foreach pin,$(call RESET_SYNC_PINS,tx_reset) u_clock_generator.tx_reset$$*/D,--allow 'tx_rst_n=$(pin)') \
+  $(foreach pin,$(call RESET_SYNC_PINS,cfg_reset) $(call RESET_SYNC_PINS,cfg_reset_tx) u_clock_generator.cfg_reset$$*/D \
+    u_clock_generator.cfg_reset_tx$$*/D $(RESET_GATED_OUTPUTS),--allow 'cfg_rst_n=$(pin)') \
+  --expect 'tx_rst_n=u_clock_generator.tx_reset$$*/D' \
+  $(foreach pin,u_clock_generator.cfg_reset$$*/D u_clock_generator.cfg_reset_tx$$*/D $(RESET_GATED_OUTPUTS),--expect 'cfg_rst_n=$(pin)')
+
+check-reset-paths:
+	@$(RUN_CHECK) $@ $(PYTHON) scripts/reset_paths.py --sta "$(STA_CMD)" --top $(TOP) --netlists $(TOP_NETLIST) \
+	  --libs $(LIBS_SLOW) $(SRAM_LIB) $(VIEWS)/$(PARTITION)_slow.lib --ports tx_rst_n cfg_rst_n $(RESET_PATH_RULES) \
+	  --out $(CHECKS_ROOT)/$@
+
+# the case: a register file whose write enable takes the gated ready, as release 2.1's did, so that
+# cfg_rst_n reaches a setting register's input through the synchronizer's clear arc
+check-reset-paths-selftest:
+	@$(EXPECT_FAILURE) $(CHECKS_ROOT)/$@/report.txt \
+	  "cfg_rst_n reaches setting_reg/D (DFFHQNx1_ASAP7_75t_L), a register input outside its synchronizers" \
+	  $(PYTHON) scripts/reset_paths.py --sta "$(STA_CMD)" --top reset_case --netlists $(CHECK_CASES)/reset_paths/netlist.v \
+	  --libs $(LIBS_SLOW) --ports cfg_rst_n --allow 'cfg_rst_n=sync_stage*/RESETN' --allow 'cfg_rst_n=sync_stage2/D' \
+	  --allow 'cfg_rst_n=reset_reg/D' --allow 'cfg_rst_n=ready' --expect 'cfg_rst_n=reset_reg/D' --expect 'cfg_rst_n=ready' \
+	  --out $(CHECKS_ROOT)/$@
 
 # divider phases: the top testbench's divider run, four-state in the simulator and two-state in Verilator
 SIM_RTL_FILES ?= $(RTL_FILES)

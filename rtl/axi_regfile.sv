@@ -61,14 +61,16 @@ module axi_regfile
     return (value > OFFSET_LIMIT) ? OFFSET_LIMIT : value;
   endfunction
 
-  // ready and valid are held low by either reset stage, even before a clock edge
+  // ready and valid are held low by either reset stage, even before a clock edge. The synchronizer
+  // output is asynchronous to this clock at its assertion, so it drives these output gates alone:
+  // every register below is enabled by registered state only
   assign active = reset_n_sync && !reset;
   assign axi_awready = write_ready && active;
   assign axi_wready = write_ready && active;
   assign axi_bvalid = write_response && active;
   assign axi_arready = read_ready && active;
   assign axi_rvalid = read_response && active;
-  assign resync_pulse = resync_written && active;
+  assign resync_pulse = resync_written;
 
   assign axi_bresp = {write_error && axi_bvalid, 1'b0};
   assign axi_rresp = {read_error && axi_rvalid, 1'b0};
@@ -78,8 +80,8 @@ module axi_regfile
   assign read_word = axi_araddr[7:2];
   assign write_unmapped = |axi_awaddr[7:5];
   assign read_unmapped = |axi_araddr[7:5];
-  assign write_accept = axi_awvalid && axi_wvalid && axi_awready;
-  assign read_accept = axi_arvalid && axi_arready;
+  assign write_accept = axi_awvalid && axi_wvalid && write_ready;
+  assign read_accept = axi_arvalid && read_ready;
 
   // write channel
   always_ff @(posedge clk) begin
@@ -90,7 +92,7 @@ module axi_regfile
       write_ready <= axi_awvalid && axi_wvalid && !write_ready && !write_response;
       if (write_accept) begin
         write_response <= 1'b1;
-      end else if (axi_bvalid && axi_bready) begin
+      end else if (write_response && axi_bready) begin
         write_response <= 1'b0;
       end
     end
@@ -182,7 +184,7 @@ module axi_regfile
       if (read_accept) begin
         read_response <= 1'b1;
         read_data <= read_value;
-      end else if (axi_rvalid && axi_rready) begin
+      end else if (read_response && axi_rready) begin
         read_response <= 1'b0;
       end
     end

@@ -60,6 +60,16 @@ def run():
             if judged and wns < dict(checks)[kind]:
                 faults.append(f"{mode} {corner}: {kind} WNS {wns:.1f} ps below {dict(checks)[kind]:g} ps "
                               f"(TNS {tns:.1f} ps), see {out}/{kind}_end.txt")
+        # the reset assertion paths: the constraints make the timer search through the clear arcs, and
+        # without that it finds only the synchronizers' clear pins
+        if summary.get("reset_clear_arcs") != "1":
+            faults.append(f"{mode} {corner}: the timer did not search through the clear arcs")
+        reset_endpoints = number(summary, "reset_endpoints", path)
+        if not reset_endpoints:
+            faults.append(f"{mode} {corner}: no path from the reset ports")
+        arcs = "searched" if summary.get("reset_clear_arcs") == "1" else "not searched"
+        figures.append(f"reset assertion to {reset_endpoints:.0f} endpoints (clear arcs {arcs}), setup WNS "
+                       f"{summary.get('reset_setup_wns_ps')}")
         unannotated = number(summary, "unannotated_drivers", path)
         excused = number(summary, "unannotated_excused", path)
         if unannotated:

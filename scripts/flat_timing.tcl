@@ -36,6 +36,15 @@ foreach {kind delay} {setup max hold min} {
   puts $summary "port_${kind}_wns_ps [worst_of $port]"
 }
 
+# the assertion paths of the reset ports, which the timer finds only through the flops' clear arcs
+set reset_paths [find_timing_paths -from [get_ports {tx_rst_n cfg_rst_n}] -path_delay max \
+                   -group_path_count 100000 -endpoint_path_count 1]
+puts $summary "reset_clear_arcs $::sta_preset_clear_arcs_enabled"
+puts $summary "reset_endpoints [llength $reset_paths]"
+puts $summary "reset_setup_wns_ps [worst_of $reset_paths]"
+report_checks -from [get_ports {tx_rst_n cfg_rst_n}] -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+  -format end > $flat_out/reset_end.txt
+
 # paths that enter or leave a partition copy
 set boundary {}
 foreach instance $flat_instances {
