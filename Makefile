@@ -41,7 +41,7 @@ RTL_NAMES := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.
 RELEASE_LINE ?= 2
 # within line 2, release 2.1 (spare cells and the clk_tx margins) by default; release 2.0 with the
 # settings it was built with
-RELEASE ?= 2.1
+RELEASE ?= 2.2
 RELEASE_ROOT ?= $(BUILD_ROOT)/release
 RTL_NAMES_1 := $(filter-out rtl/clock_gate.sv,$(RTL_NAMES))
 ifeq ($(RELEASE_LINE),1)
@@ -239,91 +239,27 @@ handoff:
 	$(MAKE) --no-print-directory LEVEL=$(TOP) handoff
 endif
 
-# releases 2.1 and 2.0: both levels built by the flow from rtl/, with their hand-off views;
-# release 2.0 under a build root of its own, with its settings
-.PHONY: release-2.1 release-2.0 line-2-release
-release-2.1:
-	$(MAKE) RELEASE=2.1 line-2-release
-
-release-2.0:
-	$(MAKE) BUILD_ROOT=$(BUILD_ROOT)/v2.0 RELEASE=2.0 line-2-release
+# release 2.2: both levels built by the flow from rtl/, with their hand-off views
+.PHONY: release-2.2 line-2-release
+release-2.2:
+	$(MAKE) RELEASE=2.2 line-2-release
 
 line-2-release:
 	$(MAKE) LEVEL=$(PARTITION) finish views
 	$(MAKE) LEVEL=$(TOP) finish handoff
 
-# release 2.1 signed off by its own configurations at both levels, then the own checks with its
+# release 2.2 signed off by its own configurations at both levels, then the own checks with its
 # clock margins. Every step runs, and the target fails unless each sign-off ends in SIGNOFF PASS
 # and every own check passes
 SIGNOFF_FLAGS ?=
-RELEASE_CONFIGURATIONS := $(PARTITION)_2.1 $(TOP)_2.1
+RELEASE_CONFIGURATIONS := $(PARTITION)_2.2 $(TOP)_2.2
 .PHONY: signoff
-signoff: release-2.1
+signoff: release-2.2
 	@failed=0; \
 	for configuration in $(RELEASE_CONFIGURATIONS); do \
 	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$configuration.log 2>&1; \
 	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$configuration.log | tail -1); \
 	  echo "$$configuration: $${verdict:-no verdict}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
-	done; \
-	$(MAKE) --no-print-directory checks || failed=1; \
-	test $$failed = 0
-
-# the 1.x line under a build root of its own: 1.1 by the flow from its copy of the sources, 1.2 by
-# engineering change 1.2 on it, 1.3 by the metal-only change on 1.2
-LINE_1_ROOT ?= $(BUILD_ROOT)/v1
-LINE_1_TARGETS := release-1.1 release-1.2 release-1.3 signoff-base signoff-eco signoff-1.3
-.PHONY: $(LINE_1_TARGETS) $(addprefix line-1-,$(LINE_1_TARGETS))
-# the source list is exported, so the line's own is given on the command line
-$(LINE_1_TARGETS):
-	$(MAKE) BUILD_ROOT=$(LINE_1_ROOT) RELEASE_LINE=1 RTL_FILES="$(addprefix $(RELEASE_ROOT)/1.1/,$(RTL_NAMES_1))" line-1-$@
-
-line-1-release-1.1:
-	$(MAKE) LEVEL=$(PARTITION) finish views
-	$(MAKE) LEVEL=$(TOP) finish handoff
-
-line-1-release-1.2: line-1-release-1.1
-	$(MAKE) LEVEL=$(PARTITION) eco
-	$(MAKE) LEVEL=$(TOP) eco
-	$(MAKE) eco-handoff
-
-line-1-release-1.3: line-1-release-1.2
-	$(MAKE) LEVEL=$(TOP) metal
-	$(MAKE) metal-handoff
-
-# release 1.3: the partition's release 1.2 configuration and the top's metal configuration sign it
-# off, and the own checks follow
-LINE_1_CONFIGURATIONS := $(PARTITION)_eco $(TOP)_metal
-line-1-signoff-1.3: line-1-release-1.3
-	@failed=0; \
-	for configuration in $(LINE_1_CONFIGURATIONS); do \
-	  signoff run signoff/$$configuration.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$configuration.log 2>&1; \
-	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$configuration.log | tail -1); \
-	  echo "$$configuration: $${verdict:-no verdict}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
-	done; \
-	$(MAKE) --no-print-directory metal-checks || failed=1; \
-	test $$failed = 0
-
-# release 1.2 alone, as its own configurations sign it off
-line-1-signoff-eco: line-1-release-1.2
-	@failed=0; \
-	for level in $(PARTITION) $(TOP); do \
-	  signoff run signoff/$${level}_eco.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$${level}_eco.log 2>&1; \
-	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$${level}_eco.log | tail -1); \
-	  echo "$${level}-eco: $${verdict:-no verdict}"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
-	done; \
-	$(MAKE) --no-print-directory eco-checks || failed=1; \
-	test $$failed = 0
-
-# release 1.1 alone, as its own configurations sign it off
-line-1-signoff-base: line-1-release-1.1
-	@failed=0; \
-	for level in $(PARTITION) $(TOP); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff_$$level.log 2>&1; \
-	  verdict=$$(grep -E -o "SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR).*" $(BUILD_ROOT)/signoff_$$level.log | tail -1); \
-	  echo "$$level: $${verdict:-no verdict}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
 	$(MAKE) --no-print-directory checks || failed=1; \
@@ -347,7 +283,7 @@ proofs:
 	sh tests/proofs/prove.sh $(abspath $(BUILD_ROOT))/proofs
 
 # continuous integration and the project's own checks
-include mk/release.mk mk/ci.mk mk/checks.mk mk/handoff.mk mk/eco.mk mk/metal.mk
+include mk/ci.mk mk/checks.mk mk/handoff.mk
 
 # a script of one's own in the level's environment, for reading a database: make query QUERY=file.tcl
 .PHONY: query

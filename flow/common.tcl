@@ -192,7 +192,7 @@ proc check_supply_pins {} {
 
 # release 2.0 by default; the 1.x line keeps the settings it was built with
 set release_line [expr {[info exists ::env(RELEASE_LINE)] ? $::env(RELEASE_LINE) : 2}]
-# within line 2: release 2.1 by default, release 2.0 with the settings it was built with
-set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ($release_line == 1 ? "1" : "2.1")}]
+# within line 2: release 2.2 by default, built with the settings of 2.1; release 2.0 with its own
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : ($release_line == 1 ? "1" : "2.2")}]
 set release_21 [expr {$release_line == 2 && $release != "2.0"}]
 source flow/$level.tcl

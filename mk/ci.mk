@@ -4,7 +4,7 @@ CI_CORES := 4
 CI_JOBS ?= 3
 PYTHON ?= python3
 
-CI_PARTS := ci-flow ci-release-sources ci-signoff-top ci-signoff-partition ci-signoff-eco-partition ci-signoff-eco-top ci-signoff-metal-top \
+CI_PARTS := ci-flow ci-signoff-top ci-signoff-partition ci-reset-paths-selftest \
             ci-equivalence ci-early-partition ci-floorplan-partition ci-flow-top ci-early-top ci-floorplan-top \
             check-floorplan-selftest
 
@@ -39,13 +39,10 @@ $(1): $(2)
 	echo "ci: $(1) $$$$result"
 endef
 
-$(eval $(call ci_part,ci-release-sources,))
-$(eval $(call ci_part,ci-signoff-partition,ci-release-sources))
-$(eval $(call ci_part,ci-signoff-top,ci-release-sources))
-$(eval $(call ci_part,ci-signoff-eco-partition,ci-release-sources))
-$(eval $(call ci_part,ci-signoff-eco-top,ci-release-sources))
-$(eval $(call ci_part,ci-signoff-metal-top,))
-$(eval $(call ci_part,ci-flow,ci-release-sources))
+$(eval $(call ci_part,ci-signoff-partition,))
+$(eval $(call ci_part,ci-signoff-top,))
+$(eval $(call ci_part,ci-reset-paths-selftest,))
+$(eval $(call ci_part,ci-flow,))
 $(eval $(call ci_part,ci-equivalence,ci-flow))
 $(eval $(call ci_part,ci-early-partition,ci-flow))
 $(eval $(call ci_part,ci-floorplan-partition,ci-flow))
@@ -54,30 +51,20 @@ $(eval $(call ci_part,ci-early-top,ci-flow-top))
 $(eval $(call ci_part,ci-floorplan-top,ci-flow-top))
 $(eval $(call ci_part,check-floorplan-selftest,ci-flow-top))
 
-# the sources of releases 1.1 and 1.2, made from rtl/ by the reverse patches
-ci-release-sources-steps:
-	$(MAKE) release-sources
-
-# sources, testbenches, coverage and mutants: release 2.1 at both levels (the function and benches
-# of release 2.0, whose configurations differ only in their build paths), release 1.2 at both
-# levels, and the top of release 1.3, whose partition is that of 1.2; release 1.1 is left out, its
-# benches being those of 1.2 but for the changed cones. Open rows of the pending lists pass
+# sources, testbenches, coverage and mutants of release 2.2 at both levels. Open rows of the pending
+# lists pass
 ci-signoff-partition-steps:
-	signoff run signoff/$(PARTITION)_2.1.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
+	signoff run signoff/$(PARTITION)_2.2.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_bench -j $(CI_CORES)
 
 ci-signoff-top-steps:
-	signoff run signoff/$(TOP)_2.1.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
+	signoff run signoff/$(TOP)_2.2.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_bench -j $(CI_CORES)
 
-ci-signoff-eco-partition-steps:
-	signoff run signoff/$(PARTITION)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(PARTITION)_eco_bench -j $(CI_CORES)
+# the reset-path check must fail on its case, a register file that enables a register by the gated
+# ready
+ci-reset-paths-selftest-steps:
+	$(MAKE) --no-print-directory CHECKS_ROOT=$(CI_ROOT)/checks check-reset-paths-selftest
 
-ci-signoff-eco-top-steps:
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_eco_bench -j $(CI_CORES)
-
-ci-signoff-metal-top-steps:
-	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_ROOT)/$(TOP)_metal_bench -j $(CI_CORES)
-
-# the partition of release 2.1 from an empty build through global placement and the scan stitch
+# the partition of release 2.2 from an empty build through global placement and the scan stitch
 ci-flow-steps:
 	rm -rf $(CI_BUILD)
 	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) THREADS=$(CI_CORES) scan_stitch
@@ -87,7 +74,7 @@ ci-equivalence-steps:
 	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(PARTITION) THREADS=$(CI_CORES) equivalence EQUIVALENCE_STAGE=5_scan_stitch
 
 ci-early-partition-steps:
-	signoff run signoff/$(PARTITION)_2.1.toml --early $(CI_BUILD)/$(PARTITION)/4_global_place.def \
+	signoff run signoff/$(PARTITION)_2.2.toml --early $(CI_BUILD)/$(PARTITION)/4_global_place.def \
 	  --out $(CI_ROOT)/$(PARTITION)_early -j $(CI_CORES)
 
 ci-floorplan-partition-steps:
@@ -99,7 +86,7 @@ ci-flow-top-steps:
 	$(MAKE) BUILD_ROOT=$(CI_BUILD) LEVEL=$(TOP) THREADS=$(CI_CORES) $(CI_BUILD)/$(TOP)/6_place.odb
 
 ci-early-top-steps:
-	signoff run signoff/$(TOP)_2.1.toml --early $(CI_BUILD)/$(TOP)/6_place.def \
+	signoff run signoff/$(TOP)_2.2.toml --early $(CI_BUILD)/$(TOP)/6_place.def \
 	  -D channel_views=$(CI_BUILD)/$(PARTITION)/views --out $(CI_ROOT)/$(TOP)_early -j $(CI_CORES)
 
 ci-floorplan-top-steps:

@@ -1,5 +1,5 @@
 include = "signoff/dac_serializer.limits.toml"
-name = "dac_serializer-2.1"
+name = "dac_serializer-2.2"
 design = "design.json"
 
 [vars]
@@ -182,7 +182,7 @@ names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
 reason = "the two low address bits select a byte within the word and are ignored, so unaligned addresses alias onto their word; no register has a field in data bits 4 to 7 or 24 to 31, so byte lane 3 and those bits are not read"
 
-# release 2.1's own goal: release 2.0's power (224.47 mW at TT on the workload, run r30) held with the
+# release 2.1's own goal, which release 2.2 keeps: release 2.0's power (224.47 mW at TT on the workload, run r30) held with the
 # spare cells in
 [[goal]]
 figure = "power_mw"

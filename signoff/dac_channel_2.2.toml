@@ -1,5 +1,5 @@
 include = "signoff/dac_channel.limits.toml"
-name = "dac_channel-2.1"
+name = "dac_channel-2.2"
 design = "designs/release_2.0/dac_channel.json"
 
 [files]
@@ -73,7 +73,7 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement; the RTL declares the scan ports and ties the outputs low"
 
-# release 2.1's own goal: release 2.0's power (14.77 mW at TT on the workload, run r30) held with the
+# release 2.1's own goal, which release 2.2 keeps: release 2.0's power (14.77 mW at TT on the workload, run r30) held with the
 # spare cells in
 [[goal]]
 figure = "power_mw"
