@@ -2043,6 +2043,29 @@ layouts (level, cluster, cell, kind and place) and checks the counts, the
 kinds of each cluster, the ties and the reach; it is one of the own checks
 of ``make signoff``.
 
+Release 2.2
+===========
+
+Release 2.2 changes the register file alone: its registers and
+``resync_pulse`` take registered state only, and the synchronizer output
+drives the output gates alone (Resets and modes). The constraints of the top
+time the path from ``cfg_rst_n`` through the gate to the AXI outputs, with
+the timer searching through the clear arcs (Constraints). Software sees no
+change, and the ID keeps revision 3. The partition's RTL, constraints and
+flow settings are those of release 2.1, and its layout is byte for byte that
+of release 2.1 (run r37). The top is laid out again from the RTL with
+release 2.1's flow settings, spare cells and clock margins, and is signed
+off by its own configurations (``dac_channel_2.2``, ``dac_serializer_2.2``),
+with release 2.1's power goals.
+
+The new top netlist moved the clock step's choice for the core tree's root
+delay cell, which shares the root mux output with the partition trunk, from
+BUFx10 to BUFx12f. The heavier load makes the root mux and the trunk 4.8
+and 3.7 ps slower at SS, and the partition pins land 9.4 ps later (run r37,
+against a byte-equal rebuild of run r35's layout), so the clk_tx spread
+across the levels reads 91.0 ps at SS against release 2.1's 85 ps margin,
+within the 100 ps limit (signoff/pending).
+
 Engineering change 1.2
 ======================
 

@@ -38,6 +38,19 @@ dac_channel-2.1,setup_slack_ns,0.066323
 dac_channel-2.1,synth_cells,27518
 dac_channel-2.1,timed_endpoints,29280
 dac_channel-2.1,wire_length_um,138024
+dac_channel-2.2,cell_area_um2,4949.17
+dac_channel-2.2,core_area_um2,9335.87
+dac_channel-2.2,die_area_um2,9741.77
+dac_channel-2.2,excepted_endpoints,992
+dac_channel-2.2,exceptions,5
+dac_channel-2.2,hold_slack_ns,0.006316
+dac_channel-2.2,multicycles,2
+dac_channel-2.2,period_ns,0.888889
+dac_channel-2.2,power_mw,14.779
+dac_channel-2.2,setup_slack_ns,0.066323
+dac_channel-2.2,synth_cells,27518
+dac_channel-2.2,timed_endpoints,29280
+dac_channel-2.2,wire_length_um,138024
 dac_channel-eco,cell_area_um2,5092.78
 dac_channel-eco,core_area_um2,9335.87
 dac_channel-eco,die_area_um2,9741.77
@@ -102,6 +115,23 @@ dac_serializer-2.1,setup_slack_ns,0.078257
 dac_serializer-2.1,synth_cells,17712
 dac_serializer-2.1,timed_endpoints,38868
 dac_serializer-2.1,wire_length_um,1.78467e+06
+dac_serializer-2.2,bench_cycles_per_block,64
+dac_serializer-2.2,bench_latency_cycles,83
+dac_serializer-2.2,bench_samples_per_block,1984
+dac_serializer-2.2,cell_area_um2,5917.44
+dac_serializer-2.2,core_area_um2,207221
+dac_serializer-2.2,die_area_um2,208222
+dac_serializer-2.2,excepted_endpoints,8026
+dac_serializer-2.2,exceptions,12
+dac_serializer-2.2,hold_slack_ns,0.002064
+dac_serializer-2.2,max_delays_ns,12.6667
+dac_serializer-2.2,multicycles,6
+dac_serializer-2.2,period_ns,0.888889
+dac_serializer-2.2,power_mw,222.801
+dac_serializer-2.2,setup_slack_ns,0.044458
+dac_serializer-2.2,synth_cells,17830
+dac_serializer-2.2,timed_endpoints,38868
+dac_serializer-2.2,wire_length_um,1.8688e+06
 dac_serializer-eco,bench_cycles_per_block,64
 dac_serializer-eco,bench_latency_cycles,83
 dac_serializer-eco,bench_samples_per_block,1984
