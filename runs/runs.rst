@@ -482,3 +482,28 @@ record beside this table.
      - 0
      - 4,949.2 (partition); 5,730.1 (top cells)
      - r36_release_21_release.rst
+   * - r37
+     - c97bff7
+     - both
+     - release 2.2: ``make signoff`` from a clean checkout with
+       ``--record``; both sign-offs PASS with the lock; every own check
+       passes but the spread margin (91.0 ps against 85)
+     - +66.3 (partition); +44.5 (top)
+     - 0
+     - +6.3 (partition, shift, FF); +2.1 (top, func, FF)
+     - 0
+     - 0
+     - 4,949.2 (partition); 5,917.4 (top cells)
+     - r37_release_22_signoff.rst
+   * - r38
+     - c97bff7
+     - both
+     - release 2.2: ``signoff run --release`` for ``dac_channel_2.2`` and
+       ``dac_serializer_2.2`` on the r37 build
+     - +66.3 (partition); +44.5 (top)
+     - 0
+     - +6.3 (partition); +2.1 (top)
+     - 0
+     - 0
+     - 4,949.2 (partition); 5,917.4 (top cells)
+     - r38_release_22_release.rst
