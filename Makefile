@@ -36,11 +36,10 @@ SYNTH_DONT_USE := $(DONT_USE) SDF*
 RTL_PACKAGE := rtl/dac_pkg.sv
 RTL_NAMES := $(RTL_PACKAGE) $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv)))
 
-# rtl/ holds release 2.0, which the flow builds; the 1.x line is built from the copy of release
-# 1.1's sources under a build root of its own, and changed by its ECOs (mk/release.mk)
+# rtl/ holds release 2.2, which the flow builds; no included make file builds the 1.x line's
+# sources: those targets (mk/release.mk) run at commit 4016162
 RELEASE_LINE ?= 2
-# within line 2, release 2.1 (spare cells and the clk_tx margins) by default; release 2.0 with the
-# settings it was built with
+# within line 2, release 2.2 by default
 RELEASE ?= 2.2
 RELEASE_ROOT ?= $(BUILD_ROOT)/release
 RTL_NAMES_1 := $(filter-out rtl/clock_gate.sv,$(RTL_NAMES))

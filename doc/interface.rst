@@ -569,10 +569,12 @@ there or at the next edge.
        stop low
 
 The columns refer to each reset as the clock generator sees it, from the
-assertion of its pin to the third clk_tx edge after its release, so a reset
-asserted in the cycle after the other's release gives the outcome of both.
+first clk_tx edge after the assertion of its pin to the third clk_tx edge
+after its release, so a reset asserted in the cycle after the other's release
+gives the outcome of both.
 The entry presented in the cycle in which ``tx_rst_n`` falls is still taken,
-with its status event, and entries of later cycles are ignored. Each reset
+with its status event, unless it comes before edge k+2 of the previous
+release, and entries of later cycles are ignored. Each reset
 must be asserted for at least one clk_tx cycle, which gives its whole effect.
 
 After a tx reset, the first entry that the input register takes is the one
