@@ -256,8 +256,8 @@ check in reach and passing; every own check passed but the spread margin,
 which is pending). Run r38 then ran `signoff run signoff/NAME.toml
 --release` for `dac_channel_2.2` and `dac_serializer_2.2` on the same build
 and checkout, against the record in `runs/signoff.csv` that r37 wrote. The
-commits after c97bff7 change the records, the documents and the pending
-list, none of which the layouts read.
+commits after c97bff7 change the records, the documents, the pending
+list and two Makefile comments, none of which changes a layout input.
 
 | level | verdict, r37 (`--record`) | verdict, r38 (`--release`) |
 |---|---|---|
@@ -369,8 +369,8 @@ levels (the top placed with its spare cells, the partition's layout behind
 the top's views), and the floorplan check with its self-test. The builds
 and checks of earlier releases are not run in CI. `bash .ci/run` with an
 empty HOME passed all 11 parts in 11.6 minutes on 15 cores on commit
-c97bff7; the commits after it change documents, records and the pending
-list, which CI does not read.
+c97bff7; the commits after it change documents, records, the pending
+list and two Makefile comments, and change no input of a CI part.
 
 | command | result |
 |---|---|
